@@ -94,7 +94,8 @@ Top ports
    * - scan_in, scan_out
      - in, out
      - 9, 9
-     - chains 0 to 7 are clk_core, chain 8 is clk_apb
+     - chains 0 to 7 are clk_core, chain ``p`` passing through the four chains of partition
+       ``p`` in order, and chain 8 is clk_apb
 
 Both streams follow the usual valid and ready rules. Once out_valid is 1, out_data,
 out_index and out_last hold until the beat moves. The source of the inbound stream may hold
@@ -151,7 +152,8 @@ A column word holds four 16-bit entries, entry ``e`` in bits ``16e+15:16e``:
 For a column, the first valid entry is at position ``run``, and each further one at the
 previous position plus ``1 + run``. Positions that no entry names are implicit zeros. The
 entries after the one marked last in a word are zero. A column with no value is one word
-whose entry 0 is ``valid = 0, last = 1``. Entries hold at most 32 values, and their
+whose entry 0 is ``valid = 0, last = 1`` (its run is ignored), and no other entry has
+``valid = 0`` before the end of a column. Entries hold at most 32 values, and their
 positions must stay below 32. An explicit entry may still hold a zero value (0x00 or 0x80),
 which is then an explicit zero.
 
@@ -170,7 +172,8 @@ Flow control
    one cycle in four while gradient and activation beats load. The activation beats of a
    chunk whose mask beat is all zero are dropped at one beat a cycle. Before the mask beat
    of chunk ``c+2`` is accepted, every partition must have finished chunk ``c``, returned
-   sums included; in_ready stays low until then.
+   sums included; in_ready stays low until then. Chunks are counted across tiles, so
+   chunk 0 of a tile is chunk c+2 for chunk 14 of the tile before.
 
 dW stream
 ---------
@@ -180,7 +183,8 @@ Each beat carries one (row, block) of a tile: ``out_data[32i+31:32i]`` is dW of 
 The order of the beats is free: rows leave as their last merge lands, so the order depends
 on the data and on work stealing. Within a row the blocks leave in order 0 to 7, and the
 four partition words of a block are never split across beats. out_last is 1 on the 512th
-beat of the tile. A (row, block) that received no product in the whole tile is sent as
+beat of the tile. No beat of tile t+1 leaves before the 512th beat of tile t, so out_last
+separates the tiles. A (row, block) that received no product in the whole tile is sent as
 eight +0 values.
 
 out_ready may stay low for any time, including more than two tiles. No result is lost or
@@ -456,8 +460,9 @@ Steal exchange
    unit has claimed and that is not lent, and sends the row's column words on xo_col with
    ``last`` on the final one. With no such row it answers none. A remote column read has
    priority over V's own decoder at V's activation SRAM.
-4. The crossbar carries V's words to T's xi_col, with V's index in xi_col_victim. The first
-   word reaches T at most 8 cycles after T's xo_req.
+4. The crossbar carries V's words to T's xi_col, with V's index in xi_col_victim. Without
+   contention (no other request waiting at the scheduler, and no other column read under
+   way at V) the first word reaches T at most 8 cycles after T's xo_req.
 5. T runs the stolen row against its own gradients of that chunk before any further own
    row, and returns all eight block sums, 32 words, on xo_sum. The crossbar carries them
    to V's xi_sum. V merges each block as its fourth quarter arrives, ahead of its own lanes,
