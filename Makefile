@@ -1,0 +1,27 @@
+# Oronoco-WGE build
+# Every result is rebuilt from the committed files into build/.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+.PHONY: all ci model cases-check unit bench-signoff
+
+all: views
+
+include flow/flow.mk
+
+# Steal protocol model, outside CI
+model:
+	bash model/murphi/run.sh
+
+# Reference model and committed test cases
+cases-check:
+	$(PYTHON) -m model.check_cases
+
+unit:
+	bash tests/unit/run.sh
+
+# The checks that run on every landing
+ci:
+	bash scripts/ci.sh
