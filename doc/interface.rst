@@ -456,9 +456,12 @@ Steal exchange
 2. The scheduler takes at most one request a cycle. It forwards it on xi_req to the
    partition V (not T) with the largest sc_work, lowest index first on a tie, or answers
    none itself on T's xi_col when every other sc_work is 0.
-3. V lends its last queued row of its current chunk that neither its decoder nor its skip
-   unit has claimed and that is not lent, and sends the row's column words on xo_col with
-   ``last`` on the final one. With no such row it answers none. A remote column read has
+3. V lends the last row of its current chunk (the chunk of its next own row) that is
+   queued, that neither its decoder nor its skip unit has claimed, that is not lent in any
+   chunk, whose earlier chunks are all merged or lent, and whose words of the tile before
+   last have all been written back. It sends the row's column words on xo_col with
+   ``last`` on the final one. With no such row it answers none. V serves one column read
+   at a time, and a second request waits in its port register. A remote column read has
    priority over V's own decoder at V's activation SRAM.
 4. The crossbar carries V's words to T's xi_col, with V's index in xi_col_victim. Without
    contention (no other request waiting at the scheduler, and no other column read under

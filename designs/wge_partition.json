@@ -1,0 +1,25 @@
+{
+  "top": "wge_partition",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "wge_tb",
+    "files": ["rtl/top/*.sv", "sim/models/fakeram_256x64.sv", "sim/models/fakeram7_64x256.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.g_partition[0].u_partition",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wge_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/wge_partition.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

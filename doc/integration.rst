@@ -1,0 +1,58 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``wge_top`` in a compute tile. The ports,
+stream formats and registers are in *Oronoco-WGE interface*, and the function in
+*Oronoco-WGE specification*.
+
+Hand-off views
+--------------
+
+``make views`` builds, from a clean checkout, the views of both levels under
+``build/flow/LEVEL/views``: GDS, abstract LEF, Liberty for the slow, typical and fast
+corners, the netlist, SPEF and the SDC of each mode. The partition's views are also the
+ones the top is built from. Figures that rest on the SRAM models are estimates, because
+those models have typical timing only.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 900 MHz and ``clk_apb`` at up to 100 MHz, with no phase relation
+between them. Both clocks must run while either reset is applied, for at least the lengths
+that the interface gives (32 clk_core cycles and 3 clk_apb cycles for rst_core_n, 4 clk_apb
+cycles for rst_apb_n). Both resets are synchronized inside, so they may be driven from any
+source. After a core reset the engine waits for its copy of CTRL before it takes an inbound
+beat, so a source should simply hold its first beat until in_ready rises.
+
+Streams
+-------
+
+The inbound stream and the dW stream are 256-bit valid/ready interfaces on clk_core with
+the budgets below, counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - in_valid, in_data, in_last
+     - arrive by 500 ps
+   * - in_ready
+     - needed by 445 ps before the edge
+   * - out_valid, out_data, out_index, out_last
+     - needed by 445 ps before the edge
+   * - out_ready
+     - arrives by 500 ps
+   * - apb_*
+     - 5 ns each way on clk_apb
+
+The dW beats of a tile leave in an order that depends on the data, each tagged with its
+row and block on out_index. A consumer that needs row order must reorder them. The engine
+never drops or overwrites a result while out_ready is low, however long.
+
+Scan
+----
+
+Shift mode runs both clocks at 100 MHz with scan_en at 1. Chains 0 to 7 are on clk_core
+and chain 8 on clk_apb, so a tester shifts chain 8 with clk_apb. Every flop is on a chain,
+and the clock gates are open while scan_en is 1.

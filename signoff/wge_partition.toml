@@ -1,0 +1,29 @@
+include = "signoff/wge_partition.limits.toml"
+design = "designs/wge_partition.json"
+
+[files]
+synth = "build/flow/wge_partition/1_synth.v"
+odb = "build/flow/wge_partition/6_final.odb"
+gds = "build/flow/wge_partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wge_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wge_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database, and the RTL ties scan_out low"

@@ -1,0 +1,43 @@
+include = "signoff/wge_top.limits.toml"
+design = "designs/wge_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/wge_top/1_synth.v"
+odb = "build/flow/wge_top/6_final.odb"
+gds = "build/flow/wge_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wge_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wge_top.shift.sdc"]
+
+[[macro]]
+name = "wge_partition"
+lef = "build/flow/wge_partition/views/wge_partition.lef"
+gds = "build/flow/wge_partition/6_final.gds"
+lib = { slow = "build/flow/wge_partition/views/wge_partition_slow.lib", typical = "build/flow/wge_partition/views/wge_partition_typical.lib", fast = "build/flow/wge_partition/views/wge_partition_fast.lib" }
+report = "build/signoff/wge_partition/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database, and the RTL passes chains through the partitions only"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "outside reset pins, each entering a two-flop synchronizer"
