@@ -282,6 +282,10 @@ The buffer rules that keep results correct are:
 * The decoder claims no own row whose previous chunk is still lent, so no merge of chunk
   c+1 can overtake the returned sums of chunk c.
 * A row is not lent again while an earlier chunk of it is still lent.
+* Row r of chunk c+1 is lent only when row r of every earlier chunk is merged or lent.
+  Without this rule a victim could lend row r of chunk c+1 while its own lanes still run
+  row r of chunk c, and a short stolen pass would then merge first. The steal model found
+  this case (see *Steal protocol model*).
 * A held stolen row runs before the next own row. While a steal request is outstanding the
   decoder claims no own row, so the stolen column words, which come with no flow control,
   always find the decoder's next-row register free.
