@@ -1,25 +1,69 @@
 {
   "top": "wge_partition",
-  "files": ["rtl/common/*.sv", "rtl/partition/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/partition/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wge_tb",
-    "files": ["rtl/top/*.sv", "sim/models/fakeram_256x64.sv", "sim/models/fakeram7_64x256.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "sim/models/fakeram_256x64.sv",
+      "sim/models/fakeram7_64x256.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_partition[0].u_partition",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=steal",
+      "+test=backtoback",
+      "+test=specials",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=clustered",
+      "+test=apb +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/wge_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/wge_partition.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wge_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

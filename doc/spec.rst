@@ -777,7 +777,7 @@ marks the 512th. The runs must show:
        activity for power
    * - workload, LANES = 6
      - the same results, tile_cycles at most 20,000
-   * - skewed
+   * - steal (skewed case)
      - steals granted and refused (STEALS, REFUSALS), results exact
    * - backtoback
      - three tiles with no gap, exact results, the all-zero row sent as +0
