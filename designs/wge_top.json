@@ -59,6 +59,7 @@
   "spec": "doc/spec.rst",
   "model": "model/wge_model.py",
   "macros": [
+    "wge_partition",
     "fakeram_256x64",
     "fakeram7_64x256"
   ],

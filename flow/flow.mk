@@ -1,0 +1,135 @@
+# Physical design flow, included by the top Makefile
+
+FLOW_BUILD := build/flow
+LIB_DIR := build/lib
+FLOW_THREADS := 8
+PYTHON ?= python3
+OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+YOSYS := yosys
+KIT := $(FLOW_HOME)/platforms/asap7
+LEVELS := wge_partition wge_top
+
+# Flops without a scan twin
+FLOW_DONT_USE := $(foreach flavor,R L SL,DFFHQx4_ASAP7_75t_$(flavor) DFFLQx4_ASAP7_75t_$(flavor))
+
+include flow/wge_partition.mk
+include flow/wge_top.mk
+
+.PHONY: libs libs-selftest flow audit audit-selftest check-floorplan check-floorplan-selftest FORCE
+.DELETE_ON_ERROR:
+
+FORCE:
+
+flow: wge_partition-place
+
+# Restricted cell views
+libs: $(LIB_DIR)/manifest.txt
+
+$(LIB_DIR)/derive.key: FORCE
+	@flow/stamp.sh $@ scripts/derive_libs.py $(sort $(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_*VT_*_nldm_*.lib*)))
+
+$(LIB_DIR)/manifest.txt: $(LIB_DIR)/derive.key
+	$(PYTHON) scripts/derive_libs.py --out $(LIB_DIR)
+
+# derive_libs must stop on a kit whose asynchronous flop has lost its clear and preset attributes
+SEQ_VIEW := asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+libs-selftest:
+	@rm -rf $(LIB_DIR)/selftest
+	@mkdir -p $(LIB_DIR)/selftest/kit
+	@ln -s $(KIT)/lib/NLDM/asap7sc7p5t_* $(LIB_DIR)/selftest/kit/
+	@rm $(LIB_DIR)/selftest/kit/$(SEQ_VIEW)
+	@sed -e '/^ *clear : /d' -e '/^ *preset : /d' $(KIT)/lib/NLDM/$(SEQ_VIEW) > $(LIB_DIR)/selftest/kit/$(SEQ_VIEW)
+	@if $(PYTHON) scripts/derive_libs.py --kit $(LIB_DIR)/selftest/kit --out $(LIB_DIR)/selftest/out; then \
+		echo "libs-selftest: FAIL, derive_libs accepted the doctored view"; exit 1; \
+	fi
+	@echo "libs-selftest: PASS, derive_libs stopped where attributes and names disagree"
+
+# Stage settings that enter each stage's key and environment
+STAGE_SETTINGS.synth := BLACKBOX SYNTH_FLAVOR SYNTH_ADDER SYNTH_KEEP CLOCK_PERIOD MACROS
+STAGE_SETTINGS.floorplan := UTILIZATION ASPECT CORE_MARGIN MACRO_ROW MACRO_HALO MIN_ROW_WIDTH PIN_ORDER PIN_LAYER ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY MACROS
+STAGE_SETTINGS.pdn := RESERVED_EVERY MACROS
+STAGE_SETTINGS.taps := TAP_CELL TAP_DISTANCE MACRO_HALO MIN_ROW_WIDTH MACROS
+STAGE_SETTINGS.scan := MACROS
+STAGE_SETTINGS.place := PLACE_DENSITY MAX_FANOUT SCAN_CHAINS SCAN_NOT_LAST MACROS
+
+settings = $(foreach name,$(STAGE_SETTINGS.$(2)),'$(name)=$($(1).$(name))')
+macro_libs = $(foreach name,$($(1).MACROS),$(KIT)/lib/NLDM/$(name).lib)
+macro_lefs = $(foreach name,$($(1).MACROS),$(KIT)/lef/$(name).lef)
+flow_env = LEVEL=$(1) TOP=$(1) BUILD=$(FLOW_BUILD)/$(1) LIB_DIR=$(LIB_DIR) THREADS=$(FLOW_THREADS) \
+	'FLOW_DONT_USE=$(FLOW_DONT_USE)' 'MACRO_LIBS=$(call macro_libs,$(1))' 'MACRO_LEFS=$(call macro_lefs,$(1))' \
+	SDC=$($(1).SDC) 'RTL=$($(1).RTL)' TMPDIR=/tmp $(call settings,$(1),$(2))
+
+# Each stage of a level: a key of its inputs' content, then the stage when the key changes
+# $(1) level, $(2) stage, $(3) output, $(4) script, $(5) inputs
+define stage
+$(FLOW_BUILD)/$(1)/$(3).key: FORCE $(5) $(LIB_DIR)/manifest.txt
+	@flow/stamp.sh $$@ $(4) $(if $(filter synth,$(2)),,flow/common.tcl) $(5) $(LIB_DIR)/manifest.txt $$(call settings,$(1),$(2)) 'DONT_USE=$(FLOW_DONT_USE)'
+
+$(FLOW_BUILD)/$(1)/$(3).$(if $(filter synth,$(2)),v,odb): $(FLOW_BUILD)/$(1)/$(3).key
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "flow: $(1) $(2)"
+	@set -o pipefail; env $$(call flow_env,$(1),$(2)) $(if $(filter synth,$(2)),$(YOSYS) -c,$(OPENROAD)) $(4) \
+		2>&1 | tee $(FLOW_BUILD)/$(1)/logs/$(3).log > /dev/null || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/$(3).log
+	@test -s $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(FLOW_BUILD)/$(1)/$(3).$(if $(filter synth,$(2)),v,odb)
+endef
+
+define level
+$(call stage,$(1),synth,1_synth,flow/synth.tcl,$($(1).RTL))
+$(call stage,$(1),floorplan,2_floorplan,$($(1).FLOORPLAN),$(FLOW_BUILD)/$(1)/1_synth.v)
+$(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
+$(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
+$(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
+$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb $($(1).SDC))
+endef
+
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+# Cell audit of each level's netlist and placed database
+audit: $(LIB_DIR)/manifest.txt $(FLOW_BUILD)/wge_partition/1_synth.v $(FLOW_BUILD)/wge_partition/6_place.odb
+	$(PYTHON) scripts/audit_cells.py --withdrawn $(LIB_DIR)/withdrawn.txt $(filter %.v %.odb,$^)
+
+# The audit must fail on each bad case and pass on the good one, as netlist and as database
+AUDIT_BAD := $(sort $(filter-out tests/cases/audit_good.v,$(wildcard tests/cases/audit_*.v)))
+
+audit-selftest: $(LIB_DIR)/manifest.txt
+	@mkdir -p $(FLOW_BUILD)/audit
+	@for case in good withdrawn; do \
+		NETLIST=tests/cases/audit_$$case.v TOP=audit_$$case ODB=$(FLOW_BUILD)/audit/audit_$$case.odb \
+			$(OPENROAD) flow/netlist_db.tcl > $(FLOW_BUILD)/audit/audit_$$case.log 2>&1 || { echo "audit-selftest: no database for $$case"; exit 1; }; \
+	done
+	@for bad in $(AUDIT_BAD) $(FLOW_BUILD)/audit/audit_withdrawn.odb; do \
+		if $(PYTHON) scripts/audit_cells.py --withdrawn $(LIB_DIR)/withdrawn.txt $$bad; then \
+			echo "audit-selftest: FAIL, the audit passed $$bad"; exit 1; \
+		fi; \
+	done
+	@$(PYTHON) scripts/audit_cells.py --withdrawn $(LIB_DIR)/withdrawn.txt tests/cases/audit_good.v $(FLOW_BUILD)/audit/audit_good.odb \
+		|| { echo "audit-selftest: FAIL, the audit failed the good case"; exit 1; }
+	@echo "audit-selftest: PASS, the audit failed every bad case and passed the good one"
+
+# Floorplan and scan targets of the placed partition
+CHECK_SETTINGS := UTILIZATION MAX_UTILIZATION ASPECT MACRO_ROW MACRO_HALO PIN_SIDES ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY SCAN_CHAINS SCAN_NOT_LAST
+check_env = $(foreach name,$(CHECK_SETTINGS),'$(name)=$($(1).$(name))') 'PIN_LAYERS=$($(1).PIN_LAYER)'
+
+check-floorplan: $(FLOW_BUILD)/wge_partition/6_place.odb
+	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep check_floorplan; \
+		exit $${PIPESTATUS[0]}
+
+# The check must fail on a placed partition with a macro unmirrored, a pin moved north and a chain cut
+check-floorplan-selftest: $(FLOW_BUILD)/wge_partition/6_place.odb
+	@mkdir -p $(FLOW_BUILD)/check
+	@env GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/check/bad.odb $(OPENROAD) flow/check_floorplan_bad.tcl > $(FLOW_BUILD)/check/bad.log 2>&1 \
+		|| { echo "check-floorplan-selftest: no bad database"; exit 1; }
+	@if env CHECK_DB=$(FLOW_BUILD)/check/bad.odb CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl \
+		> $(FLOW_BUILD)/check/check.log 2>&1; then \
+		grep check_floorplan $(FLOW_BUILD)/check/check.log; echo "check-floorplan-selftest: FAIL, the check passed a bad database"; exit 1; \
+	fi
+	@grep "check_floorplan: FAIL" $(FLOW_BUILD)/check/check.log
+	@for expected in "is R0, not MY" "pins off their side" "does not reach scan_out"; do \
+		grep -q "$$expected" $(FLOW_BUILD)/check/check.log || { echo "check-floorplan-selftest: FAIL, no failure '$$expected'"; exit 1; }; \
+	done
+	@echo "check-floorplan-selftest: PASS, the check failed the bad database on each planted fault"

@@ -1,0 +1,44 @@
+# wge_partition settings, by stage
+
+# Synthesis
+wge_partition.RTL = $(sort $(wildcard rtl/partition/*.sv rtl/common/*.sv))
+wge_partition.BLACKBOX :=
+wge_partition.SYNTH_FLAVOR := L
+wge_partition.SYNTH_ADDER := kogge-stone
+wge_partition.SYNTH_KEEP := wge_lane wge_fp32_add
+wge_partition.CLOCK_PERIOD := 1111
+wge_partition.MACROS := fakeram_256x64 fakeram7_64x256
+
+# Floorplan
+wge_partition.FLOORPLAN := flow/floorplan_partition.tcl
+wge_partition.UTILIZATION := 52
+wge_partition.ASPECT := 2
+wge_partition.CORE_MARGIN := 1.08
+wge_partition.MACRO_ROW := act:10 grad:10 psum:25
+wge_partition.MACRO_HALO := 1
+wge_partition.MIN_ROW_WIDTH := 5
+wge_partition.PIN_ORDER := ld_* xi_col_* xo_col_* xi_req_* xo_req sc_* clk_core rst_core_n scan_* xo_sum_* xi_sum_* xo_wb_* xi_wb_*
+wge_partition.PIN_LAYER := M5
+wge_partition.PIN_SIDES := *:south
+wge_partition.ROUTING_LAYERS := M2 M6
+wge_partition.RESERVED_LAYER := M6
+wge_partition.RESERVED_EVERY := 3
+
+# Power grid
+wge_partition.PDN := flow/pdn_partition.tcl
+
+# Taps
+wge_partition.TAP_CELL := TAPCELL_ASAP7_75t_L
+wge_partition.TAP_DISTANCE := 25
+
+# Scan
+wge_partition.SCAN_CHAINS := clk_core:4
+wge_partition.SCAN_NOT_LAST :=
+
+# Placement
+wge_partition.SDC := constraints/wge_partition.func.sdc
+wge_partition.PLACE_DENSITY := 0.65
+wge_partition.MAX_FANOUT := 16
+
+# Floorplan check
+wge_partition.MAX_UTILIZATION := 70
