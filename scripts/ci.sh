@@ -27,19 +27,20 @@ step() {
 step cases make cases-check
 step unit make unit
 step audit-selftest make audit-selftest
-step floorplan-check-selftest make floorplan-check-selftest
+step libs-selftest make libs-selftest
 
 # Function at both levels
 step top-function signoff run signoff/wge_top.toml --only lock,design,bench --out build/ci/signoff-top-function
 step partition-function signoff run signoff/wge_partition.toml --only lock,design,bench --out build/ci/signoff-partition-function
 
 # Partition through global placement, then its constraints and floorplan
-step partition-place make partition-place
-step partition-early signoff run signoff/wge_partition.toml --early build/flow/wge_partition/3_place.odb --out build/ci/signoff-partition-early
-step partition-floorplan-check make partition-floorplan-check
+step partition-place make wge_partition-place
+step partition-early signoff run signoff/wge_partition.toml --early build/flow/wge_partition/6_place.odb --out build/ci/signoff-partition-early
+step partition-floorplan-check make check-floorplan
+step floorplan-check-selftest make check-floorplan-selftest
 
 # Top constraints on its synthesized netlist
-step top-synth make top-synth
+step top-synth make wge_top-synth
 step top-early signoff run signoff/wge_top.toml --early build/flow/wge_top/1_synth.v --out build/ci/signoff-top-early
 
 if [ "$failed" -gt 0 ]; then
