@@ -22,7 +22,11 @@ if {![info exists ::scan_enable_free]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The flow writes the partition's Liberty views with timing_model set and no input drivers, since
+# write_timing_model would count a driver into every arc and the top has drivers of its own.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -304,7 +304,8 @@ Partition ports
 ---------------
 
 Every signal port of ``wge_partition`` is registered at its pin, inputs by a flop next to
-the input pin and outputs straight from a flop. The top adds one register stage on each path
+the input pin and outputs straight from a flop. The scan ports are the exception, since
+scan_en drives the clock gates' test enables directly. The top adds one register stage on each path
 between two partitions. Fields that go with a valid bit are don't-care while it is 0.
 
 .. list-table::
@@ -349,7 +350,9 @@ between two partitions. Fields that go with a valid bit are don't-care while it 
    * - sc_idle
      - out
      - 1
-     - nothing left that this partition may run, no stolen row held and no request outstanding
+     - no request outstanding, no stolen row held, and no own row that may be claimed now
+       (none queued in a loaded chunk, or the next one waits on a lent row or on the tile
+       t+2 rule). The skip unit may still be finishing its last row
    * - sc_done
      - out
      - 1
@@ -369,7 +372,7 @@ between two partitions. Fields that go with a valid bit are don't-care while it 
    * - xo_col_valid, xo_col_none
      - out
      - 1, 1
-     - a column word for a thief, or the answer none
+     - a column word for a thief (valid), or the answer none (none with valid 0)
    * - xo_col_thief, xo_col_row, xo_col_chunk, xo_col_last
      - out
      - 3, 3, 4, 1
@@ -381,7 +384,8 @@ between two partitions. Fields that go with a valid bit are don't-care while it 
    * - xi_col_valid, xi_col_none
      - in
      - 1, 1
-     - a column word of a stolen row, or none (from the victim or the scheduler)
+     - a column word of a stolen row (valid), or none with valid 0 (from the victim or the
+       scheduler)
    * - xi_col_victim, xi_col_row, xi_col_chunk, xi_col_last
      - in
      - 3, 3, 4, 1
@@ -434,7 +438,8 @@ between two partitions. Fields that go with a valid bit are don't-care while it 
 Load words
    The top sends a chunk's four mask words and its gradient words to every partition, and
    each row's column words only to the row's partition, then a chunk-end word to each
-   partition once its own words are in. A partition starts a chunk only after its chunk
+   partition once its own words are in. Every chunk has its four mask words and a chunk
+   end, a chunk with an all-zero mask too. A partition starts a chunk only after its chunk
    end. Mask and gradient words go to the buffer of ``ld_chunk % 2``.
 
 Credits
@@ -493,9 +498,10 @@ Where requests meet
      - a merge while an earlier merge into the same word is still in flight
      - the later merge waits for the earlier write
    * - xi_sum of one victim
-     - returned words from two thieves
-     - the crossbar passes one word a cycle, lower thief index first, and the other thief
-       waits on its credits
+     - returned blocks from two thieves
+     - the crossbar passes a block's four quarters in four consecutive cycles, lower thief
+       index first, and the other thief waits on its credits. Quarters of two blocks never
+       interleave at a victim
    * - dW stream
      - finished blocks from several partitions
      - round robin over partitions, one whole block a beat

@@ -40,12 +40,24 @@ proc read_macro_views {corners} {
     }
 }
 
+# Liberty views of hardened blocks, one file a corner (CORNER:path)
+proc read_block_views {corners} {
+    foreach entry $::env(BLOCK_LIBS) {
+        set split [string first : $entry]
+        set corner [string range $entry 0 [expr {$split - 1}]]
+        if {$corner in $corners} {
+            read_liberty -corner $corner [string range $entry [expr {$split + 1}] end]
+        }
+    }
+}
+
 proc read_timing {} {
     global platform
     define_corners SS FF
     read_views SS
     read_views FF
     read_macro_views {SS FF}
+    read_block_views {SS FF}
     source $platform/setRC.tcl
     set ::scan_enable_free 1
     read_sdc $::env(SDC)

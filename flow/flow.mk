@@ -4,6 +4,7 @@ FLOW_BUILD := build/flow
 LIB_DIR := build/lib
 FLOW_THREADS := 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS := yosys
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -47,11 +48,12 @@ libs-selftest:
 
 # Stage settings that enter each stage's key and environment
 STAGE_SETTINGS.synth := BLACKBOX SYNTH_FLAVOR SYNTH_ADDER SYNTH_KEEP CLOCK_PERIOD MACROS
-STAGE_SETTINGS.floorplan := UTILIZATION ASPECT CORE_MARGIN MACRO_ROW MACRO_HALO MIN_ROW_WIDTH PIN_ORDER PIN_LAYER ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY MACROS
+STAGE_SETTINGS.floorplan := UTILIZATION ASPECT CORE_MARGIN MACRO_ROW MACRO_HALO MIN_ROW_WIDTH PIN_ORDER PIN_LAYER ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY MACROS \
+	BLOCK_LEF CHANNEL SPINE_UTILIZATION PIN_SIDES
 STAGE_SETTINGS.pdn := RESERVED_EVERY MACROS
 STAGE_SETTINGS.taps := TAP_CELL TAP_DISTANCE MACRO_HALO MIN_ROW_WIDTH MACROS
 STAGE_SETTINGS.scan := MACROS
-STAGE_SETTINGS.place := PLACE_DENSITY MAX_FANOUT SCAN_CHAINS SCAN_NOT_LAST MACROS
+STAGE_SETTINGS.place := PLACE_DENSITY MAX_FANOUT SETUP_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_ORDER SCAN_ENDS SCAN_NOT_LAST MACROS BLOCK_LIBS
 
 settings = $(foreach name,$(STAGE_SETTINGS.$(2)),'$(name)=$($(1).$(name))')
 macro_libs = $(foreach name,$($(1).MACROS),$(KIT)/lib/NLDM/$(name).lib)
@@ -80,14 +82,59 @@ endef
 
 define level
 $(call stage,$(1),synth,1_synth,flow/synth.tcl,$($(1).RTL))
-$(call stage,$(1),floorplan,2_floorplan,$($(1).FLOORPLAN),$(FLOW_BUILD)/$(1)/1_synth.v)
+$(call stage,$(1),floorplan,2_floorplan,$($(1).FLOORPLAN),$(FLOW_BUILD)/$(1)/1_synth.v $($(1).BLOCK_LEF))
 $(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
 $(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
 $(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
-$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb $($(1).SDC))
+$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb $($(1).SDC) $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry)))))
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+# Views of a placed level for the level above: an abstract LEF, and Liberty at each corner, each
+# corner in a session of its own
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
+define views
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/common.tcl
+	@mkdir -p $$(@D)
+	@echo "flow: $(1) abstract"
+	@env $$(call flow_env,$(1),floorplan) VIEW=$$@ $(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/7_abstract.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/7_abstract.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/7_abstract.log
+
+$(foreach entry,$(VIEW_CORNERS),$(call view_lib,$(1),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))
+
+.PHONY: $(1)-views
+$(1)-views: $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach entry,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(word 1,$(subst :, ,$(entry))).lib)
+endef
+
+# $(1) level, $(2) view name, $(3) corner
+define view_lib
+$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/6_place.odb flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
+	@mkdir -p $$(@D)
+	@echo "flow: $(1) $(2) view"
+	@env $$(call flow_env,$(1),place) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW=$$@ $(OPENROAD) flow/timing_model.tcl \
+		> $(FLOW_BUILD)/$(1)/logs/7_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/7_$(2)_view.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/7_$(2)_view.log
+	@test -s $$@
+endef
+
+$(eval $(call views,wge_partition))
+
+# A small picture of each placed level
+define picture
+$(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/6_place.odb flow/picture.tcl flow/picture.py
+	@echo "flow: $(1) picture"
+	@env $$(call flow_env,$(1),place) OUTLINES=$(FLOW_BUILD)/$(1)/outlines.txt $(OPENROAD) flow/picture.tcl \
+		> $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1; }
+	@$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$(1)/outlines.txt $$@
+
+.PHONY: $(1)-picture
+$(1)-picture: $(FLOW_BUILD)/$(1)/$(1)_placed.png
+endef
+
+$(foreach name,$(LEVELS),$(eval $(call picture,$(name))))
 
 # Cell audit of each level's netlist and placed database
 audit: $(LIB_DIR)/manifest.txt $(FLOW_BUILD)/wge_partition/1_synth.v $(FLOW_BUILD)/wge_partition/6_place.odb

@@ -64,7 +64,32 @@ proc output_net {inst} {
     return $net
 }
 
-set chain 0
+# SCAN_ORDER gives the chains' numbers from west to east where they are not in order, and SCAN_ENDS
+# the chains that end on an instance's pin (chain:instance/pin) rather than on their scan_out port.
+set order $::env(SCAN_ORDER)
+set ends {}
+foreach entry $::env(SCAN_ENDS) {
+    set split [string first : $entry]
+    dict set ends [string range $entry 0 [expr {$split - 1}]] [string range $entry [expr {$split + 1}] end]
+}
+
+# The net a chain ends on loses its old driver when nothing else reads it
+proc drop_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TIE|BUF)} $master]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+set band 0
 set stitched 0
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock count
@@ -78,21 +103,22 @@ foreach entry $::env(SCAN_CHAINS) {
     # Split west to east into bands, one a chain, and snake each band from south to north in 10 um rows
     set by_x [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
     set size [expr {int(ceil([llength $by_x] / double($count)))}]
-    for {set band 0} {$band < $count} {incr band} {
-        set group [lrange $by_x [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+    for {set part 0} {$part < $count} {incr part; incr band} {
+        set chain [expr {[llength $order] ? [lindex $order $band] : $band}]
+        set group [lrange $by_x [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
         set keyed {}
         foreach item $group {
             lassign $item inst x y
             set row [expr {$y / 10000}]
             lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
         }
-        set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+        set members_in_order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
 
         # A chain never ends on a synchronizer's first stage
-        set last [lindex $order end]
+        set last [lindex $members_in_order end]
         foreach pattern $::env(SCAN_NOT_LAST) {
-            if {[string match $pattern [$last getName]] && [llength $order] > 1} {
-                set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+            if {[string match $pattern [$last getName]] && [llength $members_in_order] > 1} {
+                set members_in_order [lreplace $members_in_order end-1 end [lindex $members_in_order end] [lindex $members_in_order end-1]]
             }
         }
 
@@ -101,33 +127,32 @@ foreach entry $::env(SCAN_CHAINS) {
             $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
         }
         set source [$scan_in getNet]
-        foreach inst $order {
+
+        # The chain's end: its scan_out port, or an instance's scan input that the chain now drives
+        if {[dict exists $ends $chain]} {
+            lassign [split [dict get $ends $chain] /] inst_name pin_name
+            set end_inst [$block findInst $inst_name]
+            if {$end_inst eq "NULL" || [$end_inst findITerm $pin_name] eq "NULL"} {
+                puts "FLOW-ERROR: chain $chain ends on [dict get $ends $chain], which is not in the design"
+                exit 1
+            }
+            set end [$end_inst findITerm $pin_name]
+        } else {
+            set end [port_net "scan_out\[$chain\]"]
+        }
+        set old [$end getNet]
+        $end disconnect
+
+        foreach inst $members_in_order {
             [$inst findITerm SI] connect $source
             set source [output_net $inst]
             incr stitched
         }
-
-        # The scan output leaves its tie cell for the chain's last flop
-        set scan_out [port_net "scan_out\[$chain\]"]
-        set old [$scan_out getNet]
-        $scan_out disconnect
-        $scan_out connect $source
-        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-            set loads 0
-            foreach iterm [$old getITerms] {
-                if {[$iterm isInputSignal]} { incr loads }
-            }
-            if {$loads == 0} {
-                foreach iterm [$old getITerms] {
-                    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                        odb::dbInst_destroy [$iterm getInst]
-                    }
-                }
-                odb::dbNet_destroy $old
-            }
+        $end connect $source
+        if {$old ne $source} {
+            drop_driver $old
         }
-        puts "scan: chain $chain on $clock has [llength $order] flops"
-        incr chain
+        puts "scan: chain $chain on $clock has [llength $members_in_order] flops, ending on [expr {[dict exists $ends $chain] ? [dict get $ends $chain] : "scan_out\[$chain\]"}]"
     }
 }
 if {[dict size $flops]} {
@@ -143,6 +168,9 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
 
+# Setup repair with ideal clocks, on the global placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
 # Legal placement
 detailed_placement
 optimize_mirroring
@@ -156,6 +184,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $build/reports/6_place_setup.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout} > $build/reports/6_place_worst.rpt
 report_checks -path_delay min -group_path_count 3 > $build/reports/6_place_hold.rpt
 
 save 6_place

@@ -56,8 +56,11 @@ opt -full
 techmap -map +/techmap.v -map +/choices/$::env(SYNTH_ADDER).v
 opt -fast
 
-# Flops: synchronous resets become logic, and only flops with a scan twin are mapped
+# Flops: synchronous resets become logic, and only flops with a scan twin are mapped.
+# Each flop is named after its register bit (count_reg[3]), which the equivalence proofs and path
+# reports rely on. Tcl's own rename hides the Yosys command, so it is called through yosys.
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_N_} 01
+yosys rename -wire -suffix _reg t:\$_DFF_*
 dfflibmap {*}$liberty {*}$dont_use
 opt_clean
 
@@ -76,7 +79,7 @@ setundef -zero
 splitnets
 opt_clean -purge
 insbuf -buf BUFx2$suffix A Y
-autoname
+yosys rename -enumerate
 check -assert
 select -assert-none t:$*
 set every_view {}

@@ -33,12 +33,15 @@ wge_partition.TAP_DISTANCE := 25
 
 # Scan
 wge_partition.SCAN_CHAINS := clk_core:4
+wge_partition.SCAN_ORDER :=
+wge_partition.SCAN_ENDS :=
 wge_partition.SCAN_NOT_LAST :=
 
 # Placement
 wge_partition.SDC := constraints/wge_partition.func.sdc
 wge_partition.PLACE_DENSITY := 0.65
 wge_partition.MAX_FANOUT := 16
+wge_partition.SETUP_MARGIN := 0
 
-# Floorplan check
+# Floorplan check, and the ceiling for timing repair
 wge_partition.MAX_UTILIZATION := 70

@@ -5,11 +5,42 @@ wge_top.RTL = $(sort $(wildcard rtl/top/*.sv rtl/partition/*.sv rtl/common/*.sv)
 wge_top.BLACKBOX := wge_partition
 wge_top.SYNTH_FLAVOR := L
 wge_top.SYNTH_ADDER := kogge-stone
-wge_top.SYNTH_KEEP := wge_lane wge_fp32_add
+wge_top.SYNTH_KEEP :=
 wge_top.CLOCK_PERIOD := 1111
-wge_top.MACROS := fakeram_256x64 fakeram7_64x256
+wge_top.MACROS :=
+
+# The placed partition's views
+wge_top.BLOCK_LEF := $(FLOW_BUILD)/wge_partition/views/wge_partition.lef
+wge_top.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/views/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/views/wge_partition_fast.lib
+
+# Floorplan
+wge_top.FLOORPLAN := flow/floorplan_top.tcl
+wge_top.CHANNEL := 10
+wge_top.SPINE_UTILIZATION := 50
+wge_top.CORE_MARGIN := 2.16
+wge_top.MACRO_HALO := 1
+wge_top.MIN_ROW_WIDTH := 5
+wge_top.PIN_SIDES := in_*:west apb_*:west clk_*:west rst_*:west scan_*:west out_*:east
+wge_top.PIN_LAYER := M4 M6
+wge_top.ROUTING_LAYERS := M2 M7
+
+# Power grid
+wge_top.PDN := flow/pdn_top.tcl
+
+# Taps
+wge_top.TAP_CELL := TAPCELL_ASAP7_75t_L
+wge_top.TAP_DISTANCE := 25
+
+# Scan: chain p runs through an eighth of the top's clk_core flops, west to east in the order of the
+# partitions' columns, and then into partition p, whose four chains the RTL strings together
+wge_top.SCAN_CHAINS := clk_core:8 clk_apb:1
+wge_top.SCAN_ORDER := 0 4 1 5 2 6 3 7 8
+wge_top.SCAN_ENDS := $(foreach index,0 1 2 3 4 5 6 7,$(index):g_partition[$(index)].u_partition/scan_in[0])
+wge_top.SCAN_NOT_LAST := *first_stage*
 
 # Placement
 wge_top.SDC := constraints/wge_top.func.sdc
 wge_top.PLACE_DENSITY := 0.65
 wge_top.MAX_FANOUT := 16
+wge_top.SETUP_MARGIN := 0
+wge_top.MAX_UTILIZATION := 70
