@@ -32,16 +32,16 @@
     "instance": "dut.g_partition[0].u_partition",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=steal",
-      "+test=backtoback",
-      "+test=specials",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=clustered",
-      "+test=apb +seed=2",
-      "+test=resets +seed=3",
-      "+test=resets +seed=4"
+      "+test=workload +lanes=6",
+      "+test=steal +lanes=6",
+      "+test=backtoback +lanes=6",
+      "+test=specials +lanes=6",
+      "+test=backpressure +seed=1 +lanes=6",
+      "+test=backpressure +seed=2 +lanes=6",
+      "+test=clustered +lanes=6",
+      "+test=apb +seed=2 +lanes=6",
+      "+test=resets +seed=3 +lanes=6",
+      "+test=resets +seed=4 +lanes=6"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,6 @@ module wge_tb;
   localparam int MAX_SLOTS = 64;
   localparam int MAX_ERRORS = 10;
   localparam int APB_TIMEOUT = 4000;
-  localparam int TILE_BOUND = 10000;
   localparam logic [255:0] EXP_EMPTY = {8{32'hDEAD_BEEF}};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -38,6 +37,11 @@ module wge_tb;
   real apb_period_ns = 10.0;
   real apb_phase_ns = 0.0;
   longint watchdog_cycles = 100000;
+
+  // Below eight lanes a block takes two passes, so the bound and the waits double.
+  int lanes = 8;
+  int pace = 1;
+  int tile_bound = 10000;
   int error_count = 0;
   bit verbose = 1'b0;
   bit clocks_on = 1'b0;
@@ -168,8 +172,8 @@ module wge_tb;
 
   initial begin : watchdog
     wait (clocks_on);
-    while (cycle < watchdog_cycles) @(posedge clk_core);
-    fatal($sformatf("watchdog after %0d clk_core cycles", watchdog_cycles));
+    while (cycle < watchdog_cycles * pace) @(posedge clk_core);
+    fatal($sformatf("watchdog after %0d clk_core cycles", watchdog_cycles * pace));
   end
 
   // test cases
@@ -473,7 +477,7 @@ module wge_tb;
     while (slots_done < slots) begin
       @(posedge clk_core);
       waited++;
-      if (waited > timeout)
+      if (waited > timeout * pace)
         fatal($sformatf("%0d of %0d tiles out after %0d cycles, %0d beats of tile slot %0d, %0d beats in, %0d out",
                         slots_done, slots, timeout, slot_beats[slots_done], slots_done, beats_in_count, beats_out_count));
     end
@@ -711,8 +715,8 @@ module wge_tb;
     $display("FIGURE tile_start_ns %0.3f", slot_first_time[0]);
     $display("FIGURE tile_end_ns %0.3f", slot_end_time[0]);
     $display("FIGURE tile_cycles %0d", cycles);
-    if (cycles > longint'(TILE_BOUND))
-      error($sformatf("tile_cycles %0d over the bound of %0d", cycles, TILE_BOUND));
+    if (cycles > longint'(tile_bound))
+      error($sformatf("tile_cycles %0d over the bound of %0d at %0d lanes", cycles, tile_bound, lanes));
     read_value(ADDR_TILE_CYCLES, "TILE_CYCLES", data);
     $display("bench: TILE_CYCLES reads %0d", data);
     if (longint'(data) < cycles - 2 || longint'(data) > cycles + 2)
@@ -813,7 +817,7 @@ module wge_tb;
         stall_start = cycle;
         beats_before = beats_in_count;
         blocked = 0;
-        while (cycle - stall_start < 2 * TILE_BOUND + 2000 || (blocked < 2000 && sending && cycle - stall_start < 50000)) begin
+        while (cycle - stall_start < 2 * tile_bound + 2000 || (blocked < 2000 && sending && cycle - stall_start < 50000 * pace)) begin
           @(posedge clk_core);
           if (in_valid && in_ready !== 1'b1)
             blocked++;
@@ -1146,6 +1150,10 @@ module wge_tb;
       void'($urandom(seed));
     else
       void'($urandom(1));
+    if ($value$plusargs("lanes=%d", lanes) && lanes < 8) begin
+      pace = 2;
+      tile_bound = 20000;
+    end
     if ($value$plusargs("period_ns=%f", value))
       core_period_ns = value;
     if (core_period_ns < 0.1 || core_period_ns > 100.0)

@@ -3,7 +3,7 @@
 // merges the pass sums into the partial-sum banks and writes each row back when its last
 // chunk has landed. Rows can be lent to idle partitions and borrowed from busy ones.
 module wge_partition #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,8 +1,8 @@
 // Partial-sum bank. One 256-bit word per (row, block) in psum0 or psum1 by tile, merged by
-// read, eight FP32 adds and write. Returned sums from thieves are gathered by row and merged
-// ahead of local passes, which go ahead of write-back reads. A word whose written bit is
-// clear reads as +0. A read waits while a merge into the same word is still on its way to
-// the write, and never takes the cycle of a write to its bank.
+// read, eight FP32 adds and write. Returned blocks from thieves are gathered quarter by quarter
+// and merged ahead of local passes, which go ahead of write-back reads. A word whose written bit
+// is clear reads as +0. A read waits while a merge into the same word is still on its way to the
+// write, and never takes the cycle of a write to its bank.
 module wge_psum_bank #(
   parameter int DEPTH = 4
 ) (
@@ -57,17 +57,19 @@ module wge_psum_bank #(
   // Adder latency, as in wge_fp32_add
   localparam int ADD_LATENCY = 4;
   localparam int WRITE_STAGE = 2 + ADD_LATENCY;
-  localparam int RETURN_DEPTH = 4;
+  localparam int RETURN_DEPTH = 2;
   localparam int RETURN_BITS = $clog2(RETURN_DEPTH);
   localparam int QUEUE_BITS = $clog2(DEPTH);
   localparam int INDEX_BITS = RETURN_BITS > QUEUE_BITS ? RETURN_BITS : QUEUE_BITS;
 
-  // Returned quarters by row
-  logic [7:0][2:0][63:0] staged;
+  // Returned quarters 0 to 2
+  // A block's four quarters arrive in consecutive cycles with no other block in between, so
+  // one block is gathered at a time.
+  logic [2:0][63:0] staged;
 
   always_ff @(posedge clk) begin
     if (sum_valid && sum_index[1:0] != 2'd3) begin
-      staged[sum_row][sum_index[1:0]] <= sum_data;
+      staged[sum_index[1:0]] <= sum_data;
     end
   end
 
@@ -78,19 +80,34 @@ module wge_psum_bank #(
   logic [RETURN_DEPTH-1:0]        return_parity;
   logic [RETURN_BITS-1:0]         return_push_pointer;
   logic [RETURN_BITS-1:0]         return_take_pointer;
-  logic [RETURN_BITS-1:0]         return_free_pointer;
   logic [RETURN_BITS:0]           return_used;
   logic [RETURN_BITS:0]           return_waiting;
 
   logic return_push;
   logic return_take;
   logic return_free;
+  logic return_near;
 
   assign return_push = sum_valid && sum_index[1:0] == 2'd3;
 
+  // Local merges wait from the arrival of a block's quarter 2 to that of its quarter 3. A
+  // return then finds at most four cycles of local writes ahead of it, and its entry is free
+  // before the block after next completes, which two entries cover.
+  logic gathered_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gathered_half <= 1'b0;
+    end else if (sum_valid) begin
+      gathered_half <= sum_index[1:0] == 2'd2;
+    end
+  end
+
+  assign return_near = (sum_valid && sum_index[1]) || gathered_half;
+
   always_ff @(posedge clk) begin
     if (return_push) begin
-      return_data[return_push_pointer] <= {sum_data, staged[sum_row][2], staged[sum_row][1], staged[sum_row][0]};
+      return_data[return_push_pointer] <= {sum_data, staged[2], staged[1], staged[0]};
       return_row[return_push_pointer] <= sum_row;
       return_block[return_push_pointer] <= sum_index[4:2];
       return_parity[return_push_pointer] <= sum_parity;
@@ -101,13 +118,11 @@ module wge_psum_bank #(
     if (!rst_n) begin
       return_push_pointer <= '0;
       return_take_pointer <= '0;
-      return_free_pointer <= '0;
       return_used <= '0;
       return_waiting <= '0;
     end else begin
       return_push_pointer <= return_push_pointer + RETURN_BITS'(return_push);
       return_take_pointer <= return_take_pointer + RETURN_BITS'(return_take);
-      return_free_pointer <= return_free_pointer + RETURN_BITS'(return_free);
       return_used <= return_used + (RETURN_BITS + 1)'(return_push) - (RETURN_BITS + 1)'(return_free);
       return_waiting <= return_waiting + (RETURN_BITS + 1)'(return_push) - (RETURN_BITS + 1)'(return_take);
     end
@@ -119,7 +134,7 @@ module wge_psum_bank #(
   logic [2:0]                           op_return;
   logic [WRITE_STAGE:0]                 op_bank;
   logic [WRITE_STAGE:0][5:0]            op_addr;
-  logic [2:0]                           op_written;
+  logic                                 op_written;
   logic [2:0][INDEX_BITS-1:0]           op_index;
 
   // Bank ports taken by a write in the next cycle
@@ -160,7 +175,7 @@ module wge_psum_bank #(
 
   assign return_go = return_waiting != '0 && !write_next[return_bank]
                      && !in_flight(return_bank, return_addr, op_valid, op_merge, op_bank, op_addr);
-  assign local_go = head_valid && !head_stolen && !write_next[local_bank]
+  assign local_go = head_valid && !head_stolen && !return_near && !write_next[local_bank]
                     && !in_flight(local_bank, local_addr, op_valid, op_merge, op_bank, op_addr);
   assign wb_go = wb_read && !write_next[wb_bank]
                  && !in_flight(wb_bank, wb_addr, op_valid, op_merge, op_bank, op_addr);
@@ -189,6 +204,9 @@ module wge_psum_bank #(
   end
 
   // Written bits by tile bank
+  // A merge sets its bit as its read leaves, a cycle after the select, which keeps the
+  // 128-bit lookup off the select path. A later merge into the same word waits for the write
+  // anyway, so it always sees the bit set.
   logic [1:0][63:0] written;
 
   always_ff @(posedge clk) begin
@@ -198,8 +216,8 @@ module wge_psum_bank #(
       if (clear_valid) begin
         written[clear_bank][8 * clear_row +: 8] <= 8'd0;
       end
-      if (return_go || local_go) begin
-        written[select_bank][select_addr] <= 1'b1;
+      if (op_valid[0] && op_merge[0]) begin
+        written[op_bank[0]][op_addr[0]] <= 1'b1;
       end
     end
   end
@@ -218,7 +236,7 @@ module wge_psum_bank #(
     op_return <= {op_return[1:0], return_go};
     op_bank <= {op_bank[WRITE_STAGE-1:0], select_bank};
     op_addr <= {op_addr[WRITE_STAGE-1:0], select_addr};
-    op_written <= {op_written[1:0], written[select_bank][select_addr]};
+    op_written <= written[op_bank[0]][op_addr[0]];
     op_index <= {op_index[1:0], return_go ? INDEX_BITS'(return_take_pointer) : INDEX_BITS'(head_index)};
   end
 
@@ -280,21 +298,34 @@ module wge_psum_bank #(
     .rdata (sram_rdata[1])
   );
 
-  // Read data. The bank select has its own register, away from the hazard compare.
-  logic         read_bank;
+  // Read data and adder operands by FP32 column
+  // Each column registers its own copy of the selects, since one flop would drive the 256
+  // multiplexers of a whole word. The keep attribute stops synthesis from merging the copies.
   logic [255:0] read_word;
-
-  always_ff @(posedge clk) begin
-    read_bank <= op_bank[0];
-    read_word <= sram_rdata[read_bank];
-  end
-
-  // Adder operands
   logic [255:0] old_word;
   logic [255:0] addend;
 
-  assign old_word = op_written[2] ? read_word : 256'd0;
-  assign addend = op_return[2] ? return_data[op_index[2][RETURN_BITS-1:0]] : entry_data[op_index[2][QUEUE_BITS-1:0]];
+  for (genvar i = 0; i < 8; i++) begin : g_column
+    logic                  column_bank;
+    logic                  column_written;
+    logic                  column_return;
+    logic [INDEX_BITS-1:0] column_index;
+
+    (* keep *) always_ff @(posedge clk) begin
+      column_bank <= op_bank[0];
+      column_written <= op_written;
+      column_return <= op_return[1];
+      column_index <= op_index[1];
+    end
+
+    always_ff @(posedge clk) begin
+      read_word[32 * i +: 32] <= sram_rdata[column_bank][32 * i +: 32];
+    end
+
+    assign old_word[32 * i +: 32] = column_written ? read_word[32 * i +: 32] : 32'd0;
+    assign addend[32 * i +: 32] = column_return ? return_data[column_index[RETURN_BITS-1:0]][32 * i +: 32]
+                                                : entry_data[column_index[QUEUE_BITS-1:0]][32 * i +: 32];
+  end
 
   assign merge_release = op_valid[2] && op_merge[2] && !op_return[2];
   assign merge_release_index = op_index[2][QUEUE_BITS-1:0];
@@ -334,7 +365,7 @@ module wge_psum_bank #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (add_valid == {8{op_valid[WRITE_STAGE] && op_merge[WRITE_STAGE]}});
-      assert (!(return_push && return_used == (RETURN_BITS + 1)'(RETURN_DEPTH)));
+      assert (!(return_push && !return_free && return_used == (RETURN_BITS + 1)'(RETURN_DEPTH)));
     end
   end
 

@@ -91,11 +91,12 @@ module wge_row_control (
   end
 
   // Older and newer context
+  // The parity of the older context is kept in its own register, formed from the next
+  // context state, since most of the row choices hang on it.
   logic       old_parity;
   logic       new_parity;
   logic       new_valid;
 
-  assign old_parity = context_valid == 2'b11 ? older : context_valid[1];
   assign new_parity = !old_parity;
   assign new_valid = context_valid == 2'b11;
 
@@ -113,37 +114,65 @@ module wge_row_control (
   logic holding;
   logic receiving;
 
+  // Lend candidate, registered
+  logic       candidate_valid;
+  logic [2:0] candidate_row;
+  logic       candidate_parity;
+
   // Claimable rows
+  // A claim is registered before it reaches the decoder, which stays ready for it, and the
+  // next claim waits until the decoder has taken it.
   logic [7:0] old_claimable;
   logic [7:0] new_claimable;
   logic       claim_old;
   logic [7:0] claim_rows;
   logic       claim_allowed;
+  logic       claim_take;
+  logic [2:0] claim_pick;
+  logic       claim_pick_parity;
 
   assign old_claimable = context_valid[old_parity] ? queued[old_parity] & ~blocked[old_parity] : 8'd0;
   assign new_claimable = new_valid ? queued[new_parity] & ~queued[old_parity] & ~lent[old_parity] & ~blocked[new_parity] : 8'd0;
   assign claim_old = old_claimable != 8'd0;
   assign claim_rows = claim_old ? old_claimable : new_claimable;
-  assign claim_allowed = decoder_ready && !requesting && !receiving;
+  assign claim_allowed = decoder_ready && !claim_valid && !requesting && !receiving && !(request_valid && candidate_valid);
 
   always_comb begin
-    claim_row = 3'd0;
+    claim_pick = 3'd0;
     for (int r = 7; r >= 0; r--) begin
       if (claim_rows[r]) begin
-        claim_row = r[2:0];
+        claim_pick = r[2:0];
       end
     end
   end
 
-  assign claim_valid = claim_allowed && claim_rows != 8'd0;
-  assign claim_parity = claim_old ? old_parity : new_parity;
-  assign claim_words = word_count[claim_parity][claim_row];
+  assign claim_take = claim_allowed && claim_rows != 8'd0;
+  assign claim_pick_parity = claim_old ? old_parity : new_parity;
 
-  // Lendable rows of the current chunk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_valid <= 1'b0;
+    end else begin
+      claim_valid <= claim_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    claim_row <= claim_pick;
+    claim_parity <= claim_pick_parity;
+    claim_words <= word_count[claim_pick_parity][claim_pick];
+  end
+
+  // Lend candidate
+  // The candidate is chosen a cycle ahead from the rows that stay lendable after this
+  // cycle's claim and lend, so a request is answered straight from the register. A claim
+  // waits in a cycle with a request for the candidate. A row that becomes lendable in the
+  // meantime shows a cycle later, which is never unsafe.
   logic       lend_context;
   logic [7:0] lendable;
   logic [7:0] lend_rows;
   logic       lend_found;
+  logic [2:0] lend_pick;
 
   assign lend_context = queued[old_parity] != 8'd0 || !new_valid ? old_parity : new_parity;
 
@@ -153,24 +182,41 @@ module wge_row_control (
       lendable = lendable & ~pending[old_parity];
     end
     lend_rows = lendable;
-    if (claim_valid && claim_parity == lend_context) begin
-      lend_rows[claim_row] = 1'b0;
+    if (claim_take && claim_pick_parity == lend_context) begin
+      lend_rows[claim_pick] = 1'b0;
+    end
+    if (lend_valid) begin
+      lend_rows[candidate_row] = 1'b0;
     end
     lend_found = lend_rows != 8'd0;
-    lend_row = 3'd0;
+    lend_pick = 3'd0;
     for (int r = 0; r < 8; r++) begin
       if (lend_rows[r]) begin
-        lend_row = r[2:0];
+        lend_pick = r[2:0];
       end
     end
   end
 
-  assign lend_valid = request_valid && lend_found;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= lend_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_row <= lend_pick;
+    candidate_parity <= lend_context;
+  end
+
+  assign lend_valid = request_valid && candidate_valid;
   assign lend_thief = request_thief;
-  assign lend_parity = lend_context;
-  assign lend_chunk = context_chunk[lend_context];
-  assign lend_words = word_count[lend_context][lend_row];
-  assign none_valid = request_valid && !lend_found;
+  assign lend_row = candidate_row;
+  assign lend_parity = candidate_parity;
+  assign lend_chunk = context_chunk[candidate_parity];
+  assign lend_words = word_count[candidate_parity][candidate_row];
+  assign none_valid = request_valid && !candidate_valid;
   assign none_thief = request_thief;
 
   // Queued work that may still be lent
@@ -221,34 +267,54 @@ module wge_row_control (
     end
   end
 
+  // Next context state
+  logic [1:0] valid_next;
+  logic       older_next;
+
+  always_comb begin
+    valid_next = context_valid;
+    older_next = older;
+    if (chunk_done) begin
+      valid_next[old_parity] = 1'b0;
+    end
+    if (chunk_end) begin
+      valid_next[end_parity] = 1'b1;
+      older_next = context_valid[!end_parity] && !(chunk_done && old_parity == !end_parity) ? !end_parity : end_parity;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_valid <= 2'b00;
+      older <= 1'b0;
+      old_parity <= 1'b0;
+    end else begin
+      context_valid <= valid_next;
+      older <= older_next;
+      old_parity <= valid_next == 2'b11 ? older_next : valid_next[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       queued <= '0;
       pending <= '0;
       lent <= '0;
-      older <= 1'b0;
       load_tile <= 2'd0;
       closed_tiles <= 2'd0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         queued[p] <= queued[p]
-                     & ~(claim_valid && claim_parity == p[0] ? 8'd1 << claim_row : 8'd0)
-                     & ~(lend_valid && lend_context == p[0] ? 8'd1 << lend_row : 8'd0);
+                     & ~(claim_take && claim_pick_parity == p[0] ? 8'd1 << claim_pick : 8'd0)
+                     & ~(lend_valid && candidate_parity == p[0] ? 8'd1 << candidate_row : 8'd0);
         pending[p] <= pending[p] & ~finished_rows[p];
-        lent[p] <= (lent[p] | (lend_valid && lend_context == p[0] ? 8'd1 << lend_row : 8'd0)) & ~returned_rows[p];
-      end
-
-      if (chunk_done) begin
-        context_valid[old_parity] <= 1'b0;
+        lent[p] <= (lent[p] | (lend_valid && candidate_parity == p[0] ? 8'd1 << candidate_row : 8'd0)) & ~returned_rows[p];
       end
 
       if (chunk_end) begin
-        context_valid[end_parity] <= 1'b1;
         queued[end_parity] <= end_rows;
         pending[end_parity] <= end_rows;
         lent[end_parity] <= 8'd0;
-        older <= context_valid[!end_parity] && !(chunk_done && old_parity == !end_parity) ? !end_parity : end_parity;
         if (chunk_end_chunk == 4'd15) begin
           load_tile <= load_tile + 2'd1;
         end
@@ -278,7 +344,7 @@ module wge_row_control (
   // Thief
   logic idle;
 
-  assign idle = !claim_old && new_claimable == 8'd0 && decoder_ready && !holding && !requesting;
+  assign idle = !claim_old && new_claimable == 8'd0 && decoder_ready && !claim_valid && !holding && !requesting;
   assign remote_valid = column_valid && !column_none && (requesting || receiving);
 
   always_ff @(posedge clk) begin
@@ -321,5 +387,12 @@ module wge_row_control (
   assign idle_next = idle;
   assign done_next = chunk_done;
   assign request_next = idle && steal_enable;
+
+  // A registered claim always finds the decoder ready
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!claim_valid || decoder_ready);
+    end
+  end
 
 endmodule

@@ -67,13 +67,34 @@ module wge_skip_unit #(
   logic [2:0]  following_block;
   logic        half;
   logic        first;
+  logic        single;
+
+  // Set bits of a mask, counted up to three
+  function automatic logic [1:0] saturated_count(input logic [31:0] bits);
+    logic [31:0][1:0] counts;
+    logic [2:0]       sum;
+    for (int i = 0; i < 32; i++) begin
+      counts[i] = {1'b0, bits[i]};
+    end
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        sum = {1'b0, counts[2 * i]} + {1'b0, counts[2 * i + 1]};
+        counts[i] = sum > 3'd3 ? 2'd3 : sum[1:0];
+      end
+    end
+    return counts[0];
+  endfunction
 
   // Lowest set sample
+  // The running mask keeps a flag for its last bit, set from the count of the mask it is
+  // loaded from, so the end of a block is known at the start of the cycle.
   logic [31:0] below;
   logic [31:0] lowest;
   logic [31:0] cleared;
   logic        block_end;
   logic [4:0]  position;
+
+  assign block_end = single;
 
   always_comb begin
     below = remaining;
@@ -83,7 +104,6 @@ module wge_skip_unit #(
     below = below << 1;
     lowest = remaining & ~below;
     cleared = remaining & below;
-    block_end = cleared == 32'd0;
     for (int b = 0; b < 5; b++) begin
       position[b] = 1'b0;
       for (int i = 0; i < 32; i++) begin
@@ -146,14 +166,17 @@ module wge_skip_unit #(
       following_mask <= next_second_mask;
       half <= 1'b0;
       first <= 1'b1;
+      single <= saturated_count(next_first_mask) == 2'd1;
     end else if (issue) begin
       if (!block_end) begin
         remaining <= cleared;
         first <= 1'b0;
+        single <= saturated_count(remaining) == 2'd2;
       end else if (HALVES && !half) begin
         remaining <= block_mask;
         half <= 1'b1;
         first <= 1'b1;
+        single <= saturated_count(block_mask) == 2'd1;
       end else begin
         remaining <= following_mask;
         block_mask <= following_mask;
@@ -163,6 +186,7 @@ module wge_skip_unit #(
         following_mask <= after_mask;
         half <= 1'b0;
         first <= 1'b1;
+        single <= saturated_count(following_mask) == 2'd1;
       end
     end
   end

@@ -1,0 +1,226 @@
+// dW write-back at the east end of the spine. Each partition's words land in two beat slots,
+// one quarter at a time, which hold the eight words that its credits allow. Full slots leave
+// in round robin over partitions through a registered output stage, and each beat that leaves
+// returns four credits to its partition, one a cycle. Partitions west of the centre reach
+// the slots, and take back their credits, through one more register stage.
+module wge_writeback (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [7:0]       xo_wb_valid,
+  input  logic [7:0][2:0]  xo_wb_row,
+  input  logic [7:0][4:0]  xo_wb_index,
+  input  logic [7:0][63:0] xo_wb_data,
+  output logic [7:0]       xi_wb_credit,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [255:0]     out_data,
+  output logic [8:0]       out_index,
+  output logic             out_last,
+  output logic             beat_sent,
+  output logic             tile_sent
+);
+
+  localparam logic [7:0] FAR = 8'b0011_0011;
+
+  logic [7:0]       word_valid;
+  logic [7:0][2:0]  word_row;
+  logic [7:0][4:0]  word_index;
+  logic [7:0][63:0] word_data;
+  logic [7:0]       far_valid;
+  logic [7:0][2:0]  far_row;
+  logic [7:0][4:0]  far_index;
+  logic [7:0][63:0] far_data;
+
+  logic [255:0]     slot_data [8][2];
+  logic [5:0]       slot_tag [8][2];
+  logic [7:0][1:0]  slot_full;
+  logic [7:0]       write_slot;
+  logic [7:0]       read_slot;
+  logic [7:0][1:0][3:0] quarter_clock;
+  logic             output_clock;
+
+  logic [7:0]       request;
+  logic [7:0]       grant;
+  logic [2:0]       granted;
+  logic [2:0]       last_granted;
+  logic             load;
+  logic             take;
+  logic [255:0]     beat_data;
+  logic [5:0]       beat_tag;
+
+  logic [7:0][3:0]  credits_owed;
+  logic [7:0]       credit;
+  logic [7:0]       far_credit;
+
+  logic [7:0][5:0]  partition_beats;
+  logic [7:0][1:0]  partition_tiles;
+  logic [1:0]       tiles_out;
+  logic             tile_complete;
+  logic [7:0]       tile_current;
+  logic [7:0]       tile_ending;
+
+  // Register stage for the western partitions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_valid  <= 8'd0;
+      far_credit <= 8'd0;
+    end else begin
+      far_valid  <= xo_wb_valid & FAR;
+      far_credit <= credit & FAR;
+    end
+    far_row   <= xo_wb_row;
+    far_index <= xo_wb_index;
+    far_data  <= xo_wb_data;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      word_valid[p]   = FAR[p] ? far_valid[p] : xo_wb_valid[p];
+      word_row[p]     = FAR[p] ? far_row[p] : xo_wb_row[p];
+      word_index[p]   = FAR[p] ? far_index[p] : xo_wb_index[p];
+      word_data[p]    = FAR[p] ? far_data[p] : xo_wb_data[p];
+      xi_wb_credit[p] = FAR[p] ? far_credit[p] : credit[p];
+    end
+  end
+
+  // Beat slots
+  for (genvar p = 0; p < 8; p++) begin : g_partition
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      for (genvar q = 0; q < 4; q++) begin : g_quarter
+        logic [63:0] data;
+
+        wge_clock_gate u_clock_gate (
+          .clk         (clk),
+          .enable      ((word_valid[p] & (write_slot[p] == 1'(s)) & (word_index[p][1:0] == 2'(q))) | ~rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (quarter_clock[p][s][q])
+        );
+
+        always_ff @(posedge quarter_clock[p][s][q]) begin
+          data <= word_data[p];
+        end
+
+        assign slot_data[p][s][64*q +: 64] = data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (word_valid[p] && write_slot[p] == 1'(s) && word_index[p][1:0] == 2'd3) begin
+          slot_tag[p][s] <= {word_row[p], word_index[p][4:2]};
+        end
+      end
+    end
+  end
+
+  // Round robin over partitions with a full slot of the tile now leaving. A partition that
+  // has sent its 64 beats of that tile waits, so that the tiles do not mix on the dW stream.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      request[p] = slot_full[p][read_slot[p]] & (partition_tiles[p] == tiles_out);
+    end
+    grant = round_robin(request, last_granted);
+    granted = 3'd0;
+    beat_data = 256'd0;
+    beat_tag  = 6'd0;
+    for (int p = 0; p < 8; p++) begin
+      granted   = granted | (grant[p] ? 3'(p) : 3'd0);
+      beat_data = beat_data | (grant[p] ? slot_data[p][read_slot[p]] : 256'd0);
+      beat_tag  = beat_tag | (grant[p] ? slot_tag[p][read_slot[p]] : 6'd0);
+    end
+    load = ~out_valid | out_ready;
+    take = load & (request != 8'd0);
+  end
+
+  // The 64th beat of a partition's tile is the tile's last when every other partition has
+  // already sent its 64 beats of that tile.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      tile_current[p] = partition_tiles[p] == tiles_out;
+      tile_ending[p]  = partition_beats[p] == 6'd63;
+    end
+    tile_complete = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      tile_complete = tile_complete | (grant[p] & tile_ending[p] & tile_current[p] & ~|(tile_current & ~(8'd1 << p)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full       <= '0;
+      write_slot      <= 8'd0;
+      read_slot       <= 8'd0;
+      last_granted    <= 3'd7;
+      credits_owed    <= '0;
+      credit          <= 8'd0;
+      partition_beats <= '0;
+      partition_tiles <= '0;
+      tiles_out       <= 2'd0;
+      out_valid       <= 1'b0;
+      beat_sent       <= 1'b0;
+      tile_sent       <= 1'b0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        if (word_valid[p] && word_index[p][1:0] == 2'd3) begin
+          slot_full[p][write_slot[p]] <= 1'b1;
+          write_slot[p]               <= ~write_slot[p];
+        end
+        if (take && grant[p]) begin
+          slot_full[p][read_slot[p]] <= 1'b0;
+          read_slot[p]               <= ~read_slot[p];
+          partition_beats[p]         <= partition_beats[p] + 6'd1;
+          if (partition_beats[p] == 6'd63) begin
+            partition_tiles[p] <= partition_tiles[p] + 2'd1;
+          end
+        end
+        credits_owed[p] <= credits_owed[p] + ((take && grant[p]) ? 4'd4 : 4'd0) - 4'(credits_owed[p] != 4'd0);
+        credit[p]       <= credits_owed[p] != 4'd0;
+      end
+      if (take) begin
+        last_granted <= granted;
+        tiles_out    <= tiles_out + 2'(tile_complete);
+      end
+      if (load) begin
+        out_valid <= take;
+      end
+      beat_sent <= out_valid & out_ready;
+      tile_sent <= out_valid & out_ready & out_last;
+    end
+  end
+
+  // Output stage
+  wge_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    out_data  <= beat_data;
+    out_index <= {granted, beat_tag};
+    out_last  <= tile_complete;
+  end
+
+  function automatic logic [7:0] round_robin(input logic [7:0] requests, input logic [2:0] previous);
+    logic [7:0] ahead;
+    logic [7:0] first;
+    logic [7:0] result;
+    logic [2:0] shift;
+    shift = previous + 3'd1;
+    for (int i = 0; i < 8; i++) begin
+      ahead[i] = requests[3'(i) + shift];
+    end
+    for (int i = 0; i < 8; i++) begin
+      first[i] = ahead[i] & ~|(ahead & ((8'd1 << i) - 8'd1));
+    end
+    for (int i = 0; i < 8; i++) begin
+      result[3'(i) + shift] = first[i];
+    end
+    return result;
+  endfunction
+
+endmodule
