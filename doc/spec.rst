@@ -159,7 +159,9 @@ activation is explicit and the block's mask bit is 1. The skip unit issues one s
 cycle and moves to the next non-empty block or row with no bubble. A row lent to another
 partition is computed there in the same order (see `Work stealing`_).
 
-The lane count is the parameter ``LANES`` (6 to 8, planned 8). With ``LANES = L`` below 8,
+The lane count is the parameter ``LANES`` (6 to 8), and it is 6. The first synthesis gave
+the partition 57,099 cells at 8 lanes, 55,650 at 7 and 53,879 at 6, all more than twice the
+planned 25,000, and 6 is the value nearest the plan. With ``LANES = L`` below 8,
 each (row, block) runs as two half passes over the same steps. The first covers columns
 ``8k`` to ``8k + L - 1`` and the second ``8k + L`` to ``8k + 7`` with ``8 - L`` lanes
 active. The results are bit-identical to 8 lanes, and the throughput bound doubles to 20,000
@@ -249,8 +251,9 @@ Partial-sum bank
 The bank holds one 256-bit word (eight FP32 values) for each of the partition's 8 rows and
 8 blocks in each of two SRAMs, psum0 for even tiles and psum1 for odd ones. The macros are
 single-port, so a merge takes two accesses, a read and, four cycles later, a write of the
-whole word. The eight FP32 adders take the read word and the pass result in three stages.
-A pass result waits in a two-entry queue, and the skip unit stalls while the queue is full.
+whole word. The eight FP32 adders take the read word and the pass result in four stages.
+A pass result waits in a four-entry queue, and the skip unit stalls while the queue is full.
+With a two-entry queue the workload tile took about 2,300 cycles longer at 8 lanes.
 
 Each word has a written bit for its tile bank (128 bits). A word whose bit is clear reads as
 +0, so the first merge of a tile writes without reading old data, and a (row, block) with no
@@ -258,8 +261,11 @@ step in the whole tile is sent as eight +0 values. The bit is set by the first m
 cleared by reset and when the word is read for write-back, so the macros need no clearing.
 
 Access priority at the bank is returned sums, then the local merge, then write-back reads.
-A returned block is gathered from its four quarters and merged as the fourth arrives, on
-the adders' own input ahead of the local queue. Returns are never refused, so a return never
+The crossbar delivers a returned block's four quarters to the victim with no quarter of
+another block in between. The bank keeps quarters 0 to 2 in one 192-bit register and
+merges the block as the fourth arrives, on the adders' own input ahead of the local queue.
+Two returned blocks can wait, and local merges pause from a block's third quarter until
+its fourth, so a return always finds a free entry. Returns are never refused, so a return never
 waits behind work that waits for it. A merge whose word still has an earlier merge in flight
 waits for that write.
 
@@ -493,7 +499,11 @@ the port registers and the spine stages, the tail is about 100 cycles.
    * - total
      - about 8,650
 
-The margin to 10,000 is about 1,350 cycles (13%). It holds only if the skip unit and the
+At 6 lanes every block takes two half passes, so compute doubles and the bound is 20,000
+cycles. The ``workload`` bench run measured 16,522 cycles at 6 lanes (commit 93a20ad), and
+8,637 at 8 lanes before the lane count was set.
+
+The margin to 10,000 at 8 lanes is about 1,350 cycles (13%). It holds only if the skip unit and the
 lanes issue with no bubble at block, row and chunk boundaries, and if pass results rarely
 fill the merge queue.
 

@@ -59,6 +59,11 @@ proc read_timing {} {
     read_macro_views {SS FF}
     read_block_views {SS FF}
     source $platform/setRC.tcl
+
+    # The platform gives M8 and M9 no resistance, which stops the power grid analysis (PSM-0021).
+    # The values are the extraction rules'.
+    set_layer_rc -layer M8 -resistance 8.4E-03
+    set_layer_rc -layer M9 -resistance 8.9E-03
     set ::scan_enable_free 1
     read_sdc $::env(SDC)
     set_dont_use $::env(FLOW_DONT_USE)

@@ -86,7 +86,7 @@ $(call stage,$(1),floorplan,2_floorplan,$($(1).FLOORPLAN),$(FLOW_BUILD)/$(1)/1_s
 $(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
 $(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
 $(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
-$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb $($(1).SDC) $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry)))))
+$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry)))))
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
@@ -102,8 +102,6 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/6_place.odb flow/abstract.
 	@env $$(call flow_env,$(1),floorplan) VIEW=$$@ $(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/7_abstract.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/7_abstract.log; exit 1; }
 	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/7_abstract.log
-
-$(foreach entry,$(VIEW_CORNERS),$(call view_lib,$(1),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))
 
 .PHONY: $(1)-views
 $(1)-views: $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach entry,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(word 1,$(subst :, ,$(entry))).lib)
@@ -121,6 +119,7 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/6_place.odb flow/timi
 endef
 
 $(eval $(call views,wge_partition))
+$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,wge_partition,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
 
 # A small picture of each placed level
 define picture

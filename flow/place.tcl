@@ -90,7 +90,6 @@ proc drop_driver {net} {
 }
 
 set band 0
-set stitched 0
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock count
     if {![dict exists $flops $clock]} {
@@ -132,6 +131,9 @@ foreach entry $::env(SCAN_CHAINS) {
         if {[dict exists $ends $chain]} {
             lassign [split [dict get $ends $chain] /] inst_name pin_name
             set end_inst [$block findInst $inst_name]
+            if {$end_inst eq "NULL"} {
+                set end_inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            }
             if {$end_inst eq "NULL" || [$end_inst findITerm $pin_name] eq "NULL"} {
                 puts "FLOW-ERROR: chain $chain ends on [dict get $ends $chain], which is not in the design"
                 exit 1
@@ -146,7 +148,6 @@ foreach entry $::env(SCAN_CHAINS) {
         foreach inst $members_in_order {
             [$inst findITerm SI] connect $source
             set source [output_net $inst]
-            incr stitched
         }
         $end connect $source
         if {$old ne $source} {
@@ -163,7 +164,8 @@ if {[dict size $flops]} {
 # Constraints that reach every endpoint, once the chains are stitched
 check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 
-# Electrical repair, with a fanout limit so that high-fanout nets such as the reset get trees, not chains
+# Electrical repair. Without a fanout limit, the scan enable became a chain of 39 buffers in the
+# partition and 160 in the top. A limit of 16 took repair_design nine minutes on the partition, 64 three.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
@@ -184,7 +186,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $build/reports/6_place_setup.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout} > $build/reports/6_place_worst.rpt
+source flow/paths.tcl
+summarize_paths $build/reports/6_place_paths.txt 10
 report_checks -path_delay min -group_path_count 3 > $build/reports/6_place_hold.rpt
 
 save 6_place

@@ -37,6 +37,23 @@ foreach name $::env(BLACKBOX) {
 read_slang --top $top --keep-hierarchy {*}$blackboxes {*}$::env(RTL)
 hierarchy -check -top $top
 
+# A hardened block is instantiated with its own defaults, but the elaborator writes them out as
+# overrides, which the timer's netlist reader rejects. They are dropped from the instances.
+foreach name $::env(BLACKBOX) {
+    set dump $::env(BUILD)/blackbox_instances.il
+    tee -q -o $dump dump t:$name
+    set stream [open $dump]
+    set names {}
+    foreach {line parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $stream]] {
+        lappend names $parameter
+    }
+    close $stream
+    file delete $dump
+    foreach parameter [lsort -unique $names] {
+        setparam -unset $parameter t:$name
+    }
+}
+
 # Assertions in the RTL are for simulation and proof only
 chformal -remove
 

@@ -40,7 +40,7 @@ wge_partition.SCAN_NOT_LAST :=
 # Placement
 wge_partition.SDC := constraints/wge_partition.func.sdc
 wge_partition.PLACE_DENSITY := 0.65
-wge_partition.MAX_FANOUT := 16
+wge_partition.MAX_FANOUT := 64
 wge_partition.SETUP_MARGIN := 0
 
 # Floorplan check, and the ceiling for timing repair

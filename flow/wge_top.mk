@@ -7,7 +7,7 @@ wge_top.SYNTH_FLAVOR := L
 wge_top.SYNTH_ADDER := kogge-stone
 wge_top.SYNTH_KEEP :=
 wge_top.CLOCK_PERIOD := 1111
-wge_top.MACROS :=
+wge_top.MACROS := fakeram_256x64 fakeram7_64x256
 
 # The placed partition's views
 wge_top.BLOCK_LEF := $(FLOW_BUILD)/wge_partition/views/wge_partition.lef
@@ -41,6 +41,7 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 # Placement
 wge_top.SDC := constraints/wge_top.func.sdc
 wge_top.PLACE_DENSITY := 0.65
-wge_top.MAX_FANOUT := 16
+wge_top.MAX_FANOUT := 64
 wge_top.SETUP_MARGIN := 0
-wge_top.MAX_UTILIZATION := 70
+# Timing repair counts the partitions into the core's utilization, which they fill to 89%
+wge_top.MAX_UTILIZATION := 96
