@@ -262,7 +262,10 @@ the core is in reset completes with apb_pslverr = 1 and apb_prdata = 0.
      - a write clears TILES, BEATS_IN, BEATS_OUT, STEALS, REFUSALS and format_error; reads give pslverr
 
 Counters are 32 bits and wrap. A write to CTRL is copied into clk_core by a request and
-acknowledge handshake and holds apb_pready low until the core has taken it. The copy is made
+acknowledge handshake and holds apb_pready low until the core has taken it. While the core
+is in reset a CTRL write completes at once, and the copy after the reset carries it.
+TILE_CYCLES counts from the clk_core cycle in which a tile's first beat is accepted to the
+cycle in which its 512th dW beat is taken. The copy is made
 again, with no APB access, after each core reset and after each register reset, so the core
 always runs with the value that a read of CTRL returns. Clearing steal_en stops new steal
 requests. A steal already granted finishes.
@@ -288,6 +291,11 @@ partitions through two pipeline registers.
      - 4 clk_apb cycles
      - the APB registers (CTRL to its reset value) and any transfer in progress
      - apb_pready 0, apb_pslverr 0
+
+Both resets enter synchronizers, so the ports take their reset values from about the
+fourth clk_core edge (in_ready, out_valid) or the third clk_apb edge (apb_pready) after the
+reset pin falls. The register side sees a core reset two or three clk_apb cycles late, so a
+read that ends right after rst_core_n rises may still complete normally.
 
 After rst_core_n rises, in_ready stays low until the copy of CTRL has arrived in clk_core
 (about 10 clk_apb cycles). The first beat after that is taken as the mask beat of chunk 0
