@@ -30,7 +30,7 @@ step audit-selftest make audit-selftest
 step libs-selftest make libs-selftest
 
 # Function at both levels
-step top-function signoff run signoff/wge_top.toml --only lock,design,bench --out build/ci/signoff-top-function
+step top-function signoff run signoff/wge_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/signoff-top-function
 step partition-function signoff run signoff/wge_partition.toml --only lock,design,bench --out build/ci/signoff-partition-function
 
 # Partition through global placement, then its constraints and floorplan

@@ -27,3 +27,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database, and the RTL ties scan_out low"
+
+# Partition port budgets. Every signal port is registered at its pin, and the top adds one
+# register stage on each path between partitions, so two thirds of the cycle lie outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.74]
+output_ns = [0.0, 0.74]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -41,3 +41,12 @@ scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
 reason = "outside reset pins, each entering a two-flop synchronizer"
+
+# Drivers and loads for every port, and budgets for the ports that the specification's
+# entries do not name (scan, raw resets)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,21 @@
+# Liberty view of the placed level at one corner
+source flow/common.tcl
+read_db $build/6_place.odb
+
+# One corner a session: with several loaded, every view gets the slow corner's clock-to-output
+set corner $::env(CORNER)
+set name $::env(VIEW_NAME)
+define_corners $corner
+read_views $corner
+read_macro_views $corner
+source $platform/setRC.tcl
+
+# The view is written with scan_en free, so that the shift paths keep their arcs, and without the
+# SDC's input drivers, which write_timing_model would count into every arc.
+set ::scan_enable_free 1
+set ::timing_model 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+file mkdir [file dirname $::env(VIEW)]
+write_timing_model -library_name $name -cell_name $level $::env(VIEW)
