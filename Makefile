@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all ci model cases-check unit bench-signoff
 
-all: views
+all: wge_partition-views wge_top-place audit
 
 include flow/flow.mk
 

@@ -136,7 +136,7 @@ endef
 $(foreach name,$(LEVELS),$(eval $(call picture,$(name))))
 
 # Cell audit of each level's netlist and placed database
-audit: $(LIB_DIR)/manifest.txt $(FLOW_BUILD)/wge_partition/1_synth.v $(FLOW_BUILD)/wge_partition/6_place.odb
+audit: $(LIB_DIR)/manifest.txt $(foreach name,$(LEVELS),$(FLOW_BUILD)/$(name)/1_synth.v $(FLOW_BUILD)/$(name)/6_place.odb)
 	$(PYTHON) scripts/audit_cells.py --withdrawn $(LIB_DIR)/withdrawn.txt $(filter %.v %.odb,$^)
 
 # The audit must fail on each bad case and pass on the good one, as netlist and as database

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS) with 5% OCV and
+30 ps setup uncertainty. Placement rows have ideal clocks, scan flops and clock gates in,
+and no routing, so overflow and DRC are not yet measured (n/a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - place-1
+     - partition
+     - working tree at 2af960e, LANES=8
+     - placement, no repair
+     - -777.9
+     - -478,365
+     - -9.5
+     - n/a
+     - n/a
+     - 6,986 (synthesis)
+     - partition-place-1.rst
+   * - place-2
+     - partition
+     - 93a20ad, LANES=6
+     - placement with repair
+     - -11.1
+     - -21.3
+     - -9.8
+     - n/a
+     - n/a
+     - 6,660
+     - place-2.rst
+   * - place-2
+     - top
+     - 93a20ad
+     - placement with repair
+     - -89.3
+     - -4,052
+     - -7.7
+     - n/a
+     - n/a
+     - 7,433
+     - place-2.rst
