@@ -696,6 +696,12 @@ Sizes
      - 48 SRAMs
      -
 
+These are the plan's figures. The first full synthesis on the restricted list measured
+54,118 cells and 8,004 flops for the partition at 6 lanes, and 40,582 cells and 10,272
+flops for the top's own logic (run place-2). In the partition the partial-sum bank with its
+eight adders, the pass-result queue and the decoder's two row slots are larger than
+planned. In the top most flops are the write-back and return buffers behind the credits.
+
 The SRAMs hold 4 x 256 x 64 + 2 x 64 x 256 = 98,304 bits a partition, 786,432 bits in all.
 
 The partition's flops are estimated from its registers:
@@ -780,40 +786,44 @@ marks the 512th. The runs must show:
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - must show
+   * - bench run (``+test=``)
+     - case
+     - what it shows
    * - workload
-     - FIGURE tile_cycles at most 10,000 at 8 lanes, on RTL and on the top netlist, and the
-       activity for power
-   * - workload, LANES = 6
-     - the same results, tile_cycles at most 20,000
-   * - steal (skewed case)
-     - steals granted and refused (STEALS, REFUSALS), results exact
+     - workload
+     - FIGURE tile_cycles, at most 10,000 at 8 lanes and 20,000 below (``+lanes=N`` gives
+       the bench the lane count), TILE_CYCLES and exact counters; the activity for power
+   * - steal
+     - skewed
+     - steals granted and refused (STEALS, REFUSALS nonzero), exact results, and no steal
+       with CTRL.steal_en cleared
    * - backtoback
-     - three tiles with no gap, exact results, the all-zero row sent as +0
-   * - backtoback with out_ready low for more than two tiles
-     - no result lost or overwritten, in_ready low once the buffers are full
+     - backtoback
+     - three tiles with no gap, the all-zero row sent as +0, an empty chunk-0 pass, dropped
+       chunks
    * - specials
-     - every special value bit-exact
+     - specials
+     - every special value bit-exact, with out_ready and in_valid gaps
+   * - backpressure (two seeds)
+     - backtoback
+     - random gaps on both streams, then out_ready low for 22,000 cycles: no result lost or
+       overwritten, tiles kept in order, in_ready held low once the buffers are full
    * - clustered
-     - tile_cycles reported (about 9,600 expected), not a target
-   * - small, with random in_valid and out_ready gaps
-     - exact results under back-pressure
-   * - small, resets
-     - each reset alone in mid-traffic and at its minimum length, both together, from a random
-       start state, in each cycle of a transfer between the clocks, and an access in the first
-       cycle after each reset
-   * - small, stream errors
-     - a moved and a missing in_last set format_error and shift no later tile
-   * - APB
-     - every register, pslverr cases, counters read during bursts, CTRL copied after each reset
-   * - scan shift
-     - a pattern through every chain of both levels in shift mode
-   * - four-state (Icarus)
-     - no control output unknown after reset
-   * - steal protocol (Murphi)
-     - ownership, data, merge order and freedom from deadlock. Each counterexample becomes a
-       bench test
+     - clustered
+     - exact results and the tile's cycles, reported and not bounded
+   * - apb
+     - small
+     - the register map, pslverr cases, counters read during bursts, COUNTER_CLEAR,
+       format_error on a moved and a missing in_last
+   * - resets (two seeds)
+     - small
+     - each reset alone in mid-traffic at its minimum length, both together, a core reset at
+       every clk_core offset of a CTRL write, an access in the first cycle after each reset,
+       and CTRL in effect after each reset
+
+Still to be written: a scan shift run through every chain of both levels, and a short
+four-state Icarus run in which no control output is unknown after reset. The steal
+protocol is model-checked in Murphi (``make model``).
 
 The model has its own checks. ``python3 -m model.check_numerics`` compares the numerics with
 known values, with the exact FP8 values of all 65,536 products and with the host's FP32
@@ -824,14 +834,10 @@ Open points
 -----------
 
 * The partition's logic power for the top's IR analysis comes from the workload run's
-  activity and is not yet known.
-* The flop estimate of about 5,700 a partition rests on the pipeline above and is checked at
-  first synthesis against the 25,000-cell plan.
-* The macro row leaves about 7.6 um for halos, to be checked against the LEFs.
-* How often short passes fill the merge queue is not yet measured. A deeper queue costs 262
-  flops an entry.
-* The activation macros use a quarter of their words. A smaller macro would free partition
-  width, but the requirements fix the size.
-* The Murphi model of the steal protocol has not yet been run.
+  activity, which the sign-off run measures. No such run has been made yet.
+* The steal model covers two partitions and two chunks with single-word columns and
+  returns (see *Steal protocol model*). The bench's ``steal`` run covers eight partitions.
 * Positions past 31 and columns of more than eight words give undefined results. The model
-  notes them and goes on, and the RTL must not hang on them.
+  notes them and goes on. The bench does not drive such input, so it is not shown that the
+  RTL never hangs on them.
+* The 8-cycle steal bound is counted in the RTL's stages but not measured by the bench.

@@ -22,7 +22,6 @@ module wge_sum_path (
 );
 
   typedef struct packed {
-    logic [2:0]  victim;
     logic [2:0]  row;
     logic [3:0]  chunk;
     logic [4:0]  index;
@@ -31,45 +30,54 @@ module wge_sum_path (
 
   sum_word_t       queue [8][4];
   logic [7:0][1:0] write_pointer;
-  logic [7:0][1:0] read_pointer;
+  logic [7:0][2:0] block_victim;
+  logic [7:0][3:0] read_entry;
   logic [7:0][2:0] count;
   sum_word_t       head [8];
   logic [7:0][7:0] request;
-  logic [7:0][7:0] grant;
+  logic [7:0][7:0] choice;
+  logic [7:0][7:0] route;
   logic [7:0]      pop;
   logic [7:0]      passing;
   logic [7:0][1:0] passing_left;
-  logic [7:0][7:0] passing_thief;
-  logic [7:0][7:0] choice;
   logic [7:0][3:0] entry_clock;
 
-  // Arbitration per victim, lower thief first. The choice is registered and then held for
-  // the block's four words, so the victim port is driven from registers through the data
-  // multiplexer alone.
+  // Arbitration per victim, lower thief first. The chosen thief is registered as a one-hot
+  // route and held for the block's four words, and the queue pointers are one-hot, so the
+  // victim port is driven from registers through two levels of and-or selection alone.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      head[t] = queue[t][read_pointer[t]];
+      head[t] = '0;
+      for (int e = 0; e < 4; e++) begin
+        head[t] = head[t] | (read_entry[t][e] ? queue[t][e] : '0);
+      end
     end
     pop = 8'd0;
     for (int v = 0; v < 8; v++) begin
       for (int t = 0; t < 8; t++) begin
-        request[v][t] = (count[t] == 3'd4) & (head[t].victim == 3'(v));
+        request[v][t] = (count[t] == 3'd4) & (block_victim[t] == 3'(v));
       end
-      choice[v] = request[v] & ~(request[v] - 8'd1);
-      grant[v]  = passing[v] ? passing_thief[v] : 8'd0;
-      pop       = pop | grant[v];
+      for (int t = 0; t < 8; t++) begin
+        choice[v][t] = request[v][t] & ~|(request[v] & ((8'd1 << t) - 8'd1));
+      end
+      pop = pop | route[v];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       passing <= 8'd0;
+      route   <= '0;
     end else begin
       for (int v = 0; v < 8; v++) begin
         if (passing[v]) begin
           passing[v] <= passing_left[v] != 2'd0;
+          if (passing_left[v] == 2'd0) begin
+            route[v] <= 8'd0;
+          end
         end else begin
           passing[v] <= request[v] != 8'd0;
+          route[v]   <= choice[v];
         end
       end
     end
@@ -80,8 +88,7 @@ module wge_sum_path (
       if (passing[v]) begin
         passing_left[v] <= passing_left[v] - 2'd1;
       end else begin
-        passing_left[v]  <= 2'd3;
-        passing_thief[v] <= choice[v];
+        passing_left[v] <= 2'd3;
       end
     end
   end
@@ -95,10 +102,10 @@ module wge_sum_path (
       xi_sum_index[v] = 5'd0;
       xi_sum_data[v]  = 64'd0;
       for (int t = 0; t < 8; t++) begin
-        xi_sum_row[v]   = xi_sum_row[v] | (grant[v][t] ? head[t].row : 3'd0);
-        xi_sum_chunk[v] = xi_sum_chunk[v] | (grant[v][t] ? head[t].chunk : 4'd0);
-        xi_sum_index[v] = xi_sum_index[v] | (grant[v][t] ? head[t].index : 5'd0);
-        xi_sum_data[v]  = xi_sum_data[v] | (grant[v][t] ? head[t].data : 64'd0);
+        xi_sum_row[v]   = xi_sum_row[v] | (route[v][t] ? head[t].row : 3'd0);
+        xi_sum_chunk[v] = xi_sum_chunk[v] | (route[v][t] ? head[t].chunk : 4'd0);
+        xi_sum_index[v] = xi_sum_index[v] | (route[v][t] ? head[t].index : 5'd0);
+        xi_sum_data[v]  = xi_sum_data[v] | (route[v][t] ? head[t].data : 64'd0);
       end
     end
   end
@@ -107,16 +114,28 @@ module wge_sum_path (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_entry    <= {8{4'b0001}};
       count         <= '0;
       xi_sum_credit <= 8'd0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         write_pointer[t] <= write_pointer[t] + 2'(xo_sum_valid[t]);
-        read_pointer[t]  <= read_pointer[t] + 2'(pop[t]);
-        count[t]         <= count[t] + 3'(xo_sum_valid[t]) - 3'(pop[t]);
+        if (pop[t]) begin
+          read_entry[t] <= {read_entry[t][2:0], read_entry[t][3]};
+        end
+        count[t] <= count[t] + 3'(xo_sum_valid[t]) - 3'(pop[t]);
       end
       xi_sum_credit <= pop;
+    end
+  end
+
+  // A queue holds four words only when they are one whole block, so the victim of the last
+  // word written is the victim of that block, and the entries need not keep it.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (xo_sum_valid[t]) begin
+        block_victim[t] <= xo_sum_victim[t];
+      end
     end
   end
 
@@ -132,8 +151,7 @@ module wge_sum_path (
       );
 
       always_ff @(posedge entry_clock[t][e]) begin
-        word <= '{victim: xo_sum_victim[t], row: xo_sum_row[t], chunk: xo_sum_chunk[t],
-                  index: xo_sum_index[t], data: xo_sum_data[t]};
+        word <= '{row: xo_sum_row[t], chunk: xo_sum_chunk[t], index: xo_sum_index[t], data: xo_sum_data[t]};
       end
 
       assign queue[t][e] = word;

@@ -1,8 +1,10 @@
 // dW write-back at the east end of the spine. Each partition's words land in two beat slots,
-// one quarter at a time, which hold the eight words that its credits allow. Full slots leave
-// in round robin over partitions through a registered output stage, and each beat that leaves
-// returns four credits to its partition, one a cycle. Partitions west of the centre reach
-// the slots, and take back their credits, through one more register stage.
+// one quarter at a time, which hold the eight words that its credits allow. Full slots are
+// picked in round robin over partitions into a two-entry queue of slot pointers, and the output
+// register loads the slot at the head of that queue whenever the dW stream can move. A slot
+// keeps its data until the output register has taken it, and only then does its partition get
+// its four credits back, one a cycle. Partitions west of the centre reach the slots, and take
+// back their credits, through one more register stage.
 module wge_writeback (
   input  logic             clk,
   input  logic             rst_n,
@@ -41,13 +43,26 @@ module wge_writeback (
   logic             output_clock;
 
   logic [7:0]       request;
+  logic [7:0]       ahead;
   logic [7:0]       grant;
-  logic [2:0]       granted;
-  logic [2:0]       last_granted;
-  logic             load;
+  logic [7:0]       after_granted;
+  logic [7:0][1:0]  granted_slot;
   logic             take;
-  logic [255:0]     beat_data;
-  logic [5:0]       beat_tag;
+
+  logic [1:0]           pick_valid;
+  logic [1:0][7:0][1:0] pick_slot;
+  logic [1:0]           pick_last;
+  logic                 pick_write;
+  logic                 pick_read;
+  logic                 head_valid;
+  logic [7:0][1:0]      head_slot;
+  logic [2:0]           head_partition;
+  logic                 head_last;
+  logic                 load;
+  logic                 move;
+  logic [255:0]         beat_data;
+  logic [5:0]           beat_tag;
+  logic [7:0]           released;
 
   logic [7:0][3:0]  credits_owed;
   logic [7:0]       credit;
@@ -117,31 +132,23 @@ module wge_writeback (
   end
 
   // Round robin over partitions with a full slot of the tile now leaving. A partition that
-  // has sent its 64 beats of that tile waits, so that the tiles do not mix on the dW stream.
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      request[p] = slot_full[p][read_slot[p]] & (partition_tiles[p] == tiles_out);
-    end
-    grant = round_robin(request, last_granted);
-    granted = 3'd0;
-    beat_data = 256'd0;
-    beat_tag  = 6'd0;
-    for (int p = 0; p < 8; p++) begin
-      granted   = granted | (grant[p] ? 3'(p) : 3'd0);
-      beat_data = beat_data | (grant[p] ? slot_data[p][read_slot[p]] : 256'd0);
-      beat_tag  = beat_tag | (grant[p] ? slot_tag[p][read_slot[p]] : 6'd0);
-    end
-    load = ~out_valid | out_ready;
-    take = load & (request != 8'd0);
-  end
-
-  // The 64th beat of a partition's tile is the tile's last when every other partition has
-  // already sent its 64 beats of that tile.
+  // has picked its 64 beats of that tile waits, so that the tiles do not mix on the dW stream.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       tile_current[p] = partition_tiles[p] == tiles_out;
       tile_ending[p]  = partition_beats[p] == 6'd63;
+      request[p]      = slot_full[p][read_slot[p]] & tile_current[p];
     end
+    ahead = request & after_granted;
+    grant = (ahead != 8'd0) ? lowest(ahead) : lowest(request);
+    for (int p = 0; p < 8; p++) begin
+      granted_slot[p] = grant[p] ? (read_slot[p] ? 2'b10 : 2'b01) : 2'b00;
+    end
+  end
+
+  // The 64th beat of a partition's tile is the tile's last when every other partition has
+  // already picked its 64 beats of that tile.
+  always_comb begin
     tile_complete = 1'b0;
     for (int p = 0; p < 8; p++) begin
       tile_complete = tile_complete | (grant[p] & tile_ending[p] & tile_current[p] & ~|(tile_current & ~(8'd1 << p)));
@@ -153,15 +160,10 @@ module wge_writeback (
       slot_full       <= '0;
       write_slot      <= 8'd0;
       read_slot       <= 8'd0;
-      last_granted    <= 3'd7;
-      credits_owed    <= '0;
-      credit          <= 8'd0;
+      after_granted   <= 8'd0;
       partition_beats <= '0;
       partition_tiles <= '0;
       tiles_out       <= 2'd0;
-      out_valid       <= 1'b0;
-      beat_sent       <= 1'b0;
-      tile_sent       <= 1'b0;
     end else begin
       for (int p = 0; p < 8; p++) begin
         if (word_valid[p] && word_index[p][1:0] == 2'd3) begin
@@ -176,49 +178,116 @@ module wge_writeback (
             partition_tiles[p] <= partition_tiles[p] + 2'd1;
           end
         end
-        credits_owed[p] <= credits_owed[p] + ((take && grant[p]) ? 4'd4 : 4'd0) - 4'(credits_owed[p] != 4'd0);
-        credit[p]       <= credits_owed[p] != 4'd0;
       end
       if (take) begin
-        last_granted <= granted;
-        tiles_out    <= tiles_out + 2'(tile_complete);
+        for (int p = 0; p < 8; p++) begin
+          after_granted[p] <= |(grant & ((8'd1 << p) - 8'd1));
+        end
+        tiles_out <= tiles_out + 2'(tile_complete);
       end
-      if (load) begin
-        out_valid <= take;
+    end
+  end
+
+  // Pick queue of two entries. Entries fill from the round robin and empty into the output
+  // register through their own pointers, so out_ready steers only the read side and never the
+  // round robin.
+  always_comb begin
+    take           = ~pick_valid[pick_write] & (request != 8'd0);
+    head_valid     = pick_valid[pick_read];
+    head_slot      = pick_slot[pick_read];
+    head_last      = pick_last[pick_read];
+    head_partition = 3'd0;
+    for (int p = 0; p < 8; p++) begin
+      head_partition = head_partition | ((head_slot[p] != 2'b00) ? 3'(p) : 3'd0);
+    end
+    load           = ~out_valid | out_ready;
+    move           = load & head_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 2'b00;
+      pick_write <= 1'b0;
+      pick_read  <= 1'b0;
+    end else begin
+      if (take) begin
+        pick_valid[pick_write] <= 1'b1;
+        pick_write             <= ~pick_write;
       end
-      beat_sent <= out_valid & out_ready;
-      tile_sent <= out_valid & out_ready & out_last;
+      if (move) begin
+        pick_valid[pick_read] <= 1'b0;
+        pick_read             <= ~pick_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!pick_valid[i]) begin
+        pick_slot[i]      <= granted_slot;
+        pick_last[i]      <= tile_complete;
+      end
     end
   end
 
   // Output stage
+  always_comb begin
+    beat_data = 256'd0;
+    beat_tag  = 6'd0;
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        beat_data = beat_data | (head_slot[p][s] ? slot_data[p][s] : 256'd0);
+        beat_tag  = beat_tag | (head_slot[p][s] ? slot_tag[p][s] : 6'd0);
+      end
+    end
+  end
+
   wge_clock_gate u_output_clock_gate (
     .clk         (clk),
-    .enable      (take | ~rst_n),
+    .enable      (move | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
     out_data  <= beat_data;
-    out_index <= {granted, beat_tag};
-    out_last  <= tile_complete;
+    out_index <= {head_partition, beat_tag};
+    out_last  <= head_last;
   end
 
-  function automatic logic [7:0] round_robin(input logic [7:0] requests, input logic [2:0] previous);
-    logic [7:0] ahead;
-    logic [7:0] first;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      beat_sent <= 1'b0;
+      tile_sent <= 1'b0;
+    end else begin
+      if (load) begin
+        out_valid <= head_valid;
+      end
+      beat_sent <= out_valid & out_ready;
+      tile_sent <= out_valid & out_ready & out_last;
+    end
+  end
+
+  // Credits of the slots that the output register has taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released     <= 8'd0;
+      credits_owed <= '0;
+      credit       <= 8'd0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        released[p]     <= move & (head_slot[p] != 2'b00);
+        credits_owed[p] <= credits_owed[p] + (released[p] ? 4'd4 : 4'd0) - 4'(credits_owed[p] != 4'd0);
+        credit[p]       <= credits_owed[p] != 4'd0;
+      end
+    end
+  end
+
+  function automatic logic [7:0] lowest(input logic [7:0] requests);
     logic [7:0] result;
-    logic [2:0] shift;
-    shift = previous + 3'd1;
     for (int i = 0; i < 8; i++) begin
-      ahead[i] = requests[3'(i) + shift];
-    end
-    for (int i = 0; i < 8; i++) begin
-      first[i] = ahead[i] & ~|(ahead & ((8'd1 << i) - 8'd1));
-    end
-    for (int i = 0; i < 8; i++) begin
-      result[3'(i) + shift] = first[i];
+      result[i] = requests[i] & ~|(requests & ((8'd1 << i) - 8'd1));
     end
     return result;
   endfunction
