@@ -781,7 +781,7 @@ difference. Each case has in.hex (one beat a line, ``{in_last, in_data}``), exp.
 
 Each bench run compares every dW beat with exp.hex by tile and out_index, and checks that a
 tile has exactly 512 beats, that each row's blocks leave in order 0 to 7 and that out_last
-marks the 512th. The runs must show:
+marks the 512th. The runs are:
 
 .. list-table::
    :header-rows: 1
