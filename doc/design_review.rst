@@ -60,7 +60,7 @@ it. "Bench" runs are runs of the top-level testbench (``tb/wge_tb.sv``), selecte
      - medium
      - The local reset is ORed into every functional gate enable, and the minimum reset
        length counts the gate and the deepest gated pipeline.
-     - Bench ``resets``; the four-state Icarus run after reset
+     - Bench ``resets``; a four-state Icarus run after reset is still to be written
    * - R8
      - Clustered zeros make chunks load-bound, and the tile takes about 10,900 cycles.
      - medium
@@ -89,7 +89,7 @@ it. "Bench" runs are runs of the top-level testbench (``tb/wge_tb.sv``), selecte
      - The top's drop analysis takes each partition's power from that partition's own
        sign-off run, which includes its six SRAMs at 3 mW each. The top run fails if the
        partition's run is missing.
-     - Top sign-off run (ir), after a partition sign-off run
+     - Top sign-off run (ir), after a partition sign-off run; neither has run yet
    * - S4
      - After either reset alone the core can run with a CTRL value that differs from the
        register.
