@@ -52,3 +52,14 @@ and no routing, so overflow and DRC are not yet measured (n/a).
      - n/a
      - 7,433
      - place-2.rst
+   * - ci-1
+     - partition
+     - bbb6600, LANES=6
+     - placement with repair (clean clone, as CI runs it)
+     - -0.8
+     - -0.8
+     - -9.5
+     - n/a
+     - n/a
+     - 6,660
+     - ci-1.rst

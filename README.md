@@ -25,7 +25,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off; within 56 ps at placement | partition -11.1 ps, top -89.3 ps at placement (ideal clocks) | place-2, RTL 93a20ad, flow 095d99d |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off; within 56 ps at placement | partition -0.8 ps (ci-1, bbb6600), top -89.3 ps (place-2, 93a20ad) at placement, ideal clocks | runs/ci-1.rst, runs/place-2.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,522 cycles at LANES=6 on RTL | bench workload, 93a20ad |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 54,118 cells, 8,004 flops | place-2 |
