@@ -43,7 +43,7 @@ module wge_sum_path (
   logic [7:0][3:0] entry_clock;
 
   // Arbitration per victim, lower thief first. The chosen thief is registered as a one-hot
-  // route and held for the block's four words, and the queue pointers are one-hot, so the
+  // route and held for the block's four words, and the read pointers are one-hot, so the
   // victim port is driven from registers through two levels of and-or selection alone.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -129,8 +129,9 @@ module wge_sum_path (
     end
   end
 
-  // A queue holds four words only when they are one whole block, so the victim of the last
-  // word written is the victim of that block, and the entries need not keep it.
+  // A queue that holds four words holds one whole block, since a block leaves in four
+  // consecutive cycles and its credits come back later. The victim of the last word written
+  // is then the victim of that block, so the entries need not keep it.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (xo_sum_valid[t]) begin

@@ -63,6 +63,10 @@ module wge_writeback (
   logic [255:0]         beat_data;
   logic [5:0]           beat_tag;
   logic [7:0]           released;
+  logic                 moved;
+  logic                 read_before;
+  logic                 valid_before;
+  logic                 last_before;
 
   logic [7:0][3:0]  credits_owed;
   logic [7:0]       credit;
@@ -258,26 +262,41 @@ module wge_writeback (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      beat_sent <= 1'b0;
-      tile_sent <= 1'b0;
+    end else if (load) begin
+      out_valid <= head_valid;
+    end
+  end
+
+  // Beats sent and slots released, found from the state after the edge. The pins of out_ready
+  // and of the counters lie at opposite ends of the spine, so no flop samples out_ready here
+  // but the few that the handshake needs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_before  <= 1'b0;
+      valid_before <= 1'b0;
     end else begin
-      if (load) begin
-        out_valid <= head_valid;
-      end
-      beat_sent <= out_valid & out_ready;
-      tile_sent <= out_valid & out_ready & out_last;
+      read_before  <= pick_read;
+      valid_before <= out_valid;
+    end
+    last_before <= out_last;
+  end
+
+  always_comb begin
+    moved     = pick_read != read_before;
+    beat_sent = valid_before & (moved | ~out_valid);
+    tile_sent = beat_sent & last_before;
+    for (int p = 0; p < 8; p++) begin
+      released[p] = moved & (pick_slot[read_before][p] != 2'b00);
     end
   end
 
   // Credits of the slots that the output register has taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released     <= 8'd0;
       credits_owed <= '0;
       credit       <= 8'd0;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        released[p]     <= move & (head_slot[p] != 2'b00);
         credits_owed[p] <= credits_owed[p] + (released[p] ? 4'd4 : 4'd0) - 4'(credits_owed[p] != 4'd0);
         credit[p]       <= credits_owed[p] != 4'd0;
       end
