@@ -152,6 +152,27 @@ def specials():
     place(100, 4, 0x38)
     set_gradients(100, {8: 0xFC})
 
+    # NaN and infinite partial sums with later finite and infinite passes
+    place(8, 10, 0x38)
+    place(34, 10, 0x7F)
+    place(80, 10, 0x38)
+    place(96, 10, 0xB8)
+    place(9, 11, 0x38)
+    place(35, 11, 0xFF)
+    place(81, 11, 0x38)
+    set_gradients(81, {column: 0x7C if column % 2 else 0xFC for column in range(ROWS)})
+    place(97, 11, 0x38)
+    set_gradients(97, {column: 0xFC if column % 2 else 0x7C for column in range(ROWS)})
+    place(10, 12, 0x38)
+    set_gradients(10, {column: 0x7C if column % 2 else 0xFC for column in range(ROWS)})
+    place(82, 12, 0x38)
+    place(98, 12, 0xB8)
+    place(11, 13, 0x38)
+    set_gradients(11, {column: 0x7D for column in range(ROWS)})
+    place(83, 13, 0x40)
+    place(99, 13, 0x38)
+    set_gradients(99, {column: 0x7C for column in range(ROWS)})
+
     # infinity in the last chunk
     place(500, 31, 0x38, mask=0x80)
     set_gradients(500, {63: 0x7C})
@@ -239,6 +260,21 @@ def specials():
     return [tile]
 
 
+def lopsided():
+    generator = random.Random(7)
+
+    def dense_partition(sample, row):
+        return 1.0 if row < 8 else 0.02
+
+    def dropped_chunks(sample, block):
+        return 0.0 if sample // POSITIONS in (1, 4, 5, 9, 14) else 0.5
+
+    return [
+        random_tile(generator, dense_partition, constant(0.5)),
+        random_tile(generator, dense_partition, dropped_chunks),
+    ]
+
+
 def clustered():
     generator = random.Random(5)
 
@@ -257,7 +293,8 @@ CASES = [
     ("workload", workload, "independent zeros at 50% per activation and per (sample, block), finite values over the whole FP8 ranges"),
     ("skewed", skewed, "rows 0 to 7 dense and the rest about 10%, a long last row of partition 0 alone (tile 1 chunk 3), heavy consecutive chunks (tile 1 chunks 5 and 6)"),
     ("backtoback", backtoback, "row 10 and (row 20, block 6) empty in chunk 0 of tile 0, row 5 all zero in tile 1, chunks 0, 7, 8 and 15 of tile 2 dropped"),
-    ("specials", specials, "NaN, infinities, explicit zeros against infinities, subnormals, maximum magnitudes, cancellation and rounding order"),
+    ("specials", specials, "NaN, infinities, NaN and infinite partial sums under later passes, explicit zeros against infinities, subnormals, maximum magnitudes, cancellation and rounding order"),
+    ("lopsided", lopsided, "partition 0 dense and the others about 2%, tile 1 with chunks 1, 4, 5, 9 and 14 all-zero (dropped)"),
     ("clustered", clustered, "gradient blocks nonzero only for samples 0 to 255, activations 50%"),
     ("small", small, "10% density everywhere"),
 ]

@@ -170,6 +170,12 @@ module wge_tb;
   always @(posedge clk_core) cycle <= cycle + 1;
   always @(posedge clk_apb) apb_cycle <= apb_cycle + 1;
 
+  always @(posedge clk_apb) begin
+    if (verbose && apb_psel)
+      $display("bench: APB cycle %0d %s 0x%03h penable %b pready %b pslverr %b prdata 0x%08h",
+               apb_cycle, apb_pwrite ? "write" : "read", apb_paddr, apb_penable, apb_pready, apb_pslverr, apb_prdata);
+  end
+
   initial begin : watchdog
     wait (clocks_on);
     while (cycle < watchdog_cycles * pace) @(posedge clk_core);
@@ -493,6 +499,8 @@ module wge_tb;
   endfunction
 
   // APB master
+  int apb_waits = 0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit aborted);
     int waited;
@@ -513,6 +521,7 @@ module wge_tb;
       @(negedge clk_apb);
       apb_penable = 1'b1;
       waited = 0;
+      apb_waits = 0;
       forever begin
         @(posedge clk_apb);
         if (!rst_apb_n) begin
@@ -525,6 +534,7 @@ module wge_tb;
           break;
         end
         waited++;
+        apb_waits = waited;
         if (waited > APB_TIMEOUT)
           fatal($sformatf("APB %s of 0x%03h waits over %0d clk_apb cycles", write ? "write" : "read", address, APB_TIMEOUT));
       end
@@ -570,6 +580,19 @@ module wge_tb;
     apb_write(address, data, slverr);
     if (slverr !== expected_slverr)
       error($sformatf("%s write of 0x%08h ends with pslverr %0b, expected %0b", name, data, slverr, expected_slverr));
+  endtask
+
+  // A CTRL write with the core running ends only once the core has taken the value, so it
+  // waits in its access phase and STATUS.ctrl_synced reads 1 right after it.
+  task automatic ctrl_write_taken(input logic [31:0] value, input string name);
+    logic [31:0] data;
+    bit slverr;
+    write_expect(ADDR_CTRL, value, 1'b0, name);
+    if (apb_waits == 0)
+      error($sformatf("%s write of 0x%08h ends without a wait while the core runs", name, value));
+    apb_read(ADDR_STATUS, data, slverr);
+    if (slverr || !data[2])
+      error($sformatf("STATUS 0x%08h pslverr %0b right after the %s write, expected ctrl_synced 1", data, slverr, name));
   endtask
 
   // Polls STATUS until the core's copy of CTRL equals the register.
@@ -727,9 +750,10 @@ module wge_tb;
   // skewed work over two tiles
   task automatic run_steal();
     int tile;
+    logic [31:0] data;
     logic [31:0] steals;
     logic [31:0] refusals;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     load_case("skewed", tile);
     start_run(tile);
     send_tile(tile + 1, 0);
@@ -755,6 +779,21 @@ module wge_tb;
     report_tile("skewed tile 1 with steal_en 0", 2);
     read_expect(ADDR_STEALS, steals, "STEALS after a tile with steal_en 0");
     read_expect(ADDR_REFUSALS, refusals, "REFUSALS after a tile with steal_en 0");
+    check_counters_exact();
+
+    // one dense partition robbed by seven idle ones, two tiles with no gap
+    load_case("lopsided", tile);
+    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+    wait_ctrl_synced();
+    send_tile(tile, 0);
+    send_tile(tile + 1, 0);
+    wait_drain(30000);
+    report_tile("lopsided tile 0", 3);
+    report_tile("lopsided tile 1", 4);
+    read_value(ADDR_STEALS, "STEALS", data);
+    $display("bench: STEALS %0d after the lopsided tiles", data);
+    if (data == steals)
+      error("no steal granted on the lopsided case");
     check_counters_exact();
   endtask
 
@@ -874,6 +913,40 @@ module wge_tb;
     read_expect(ADDR_CTRL, 32'h0, "CTRL");
     write_expect(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, "CTRL");
     read_expect(ADDR_CTRL, 32'h1, "CTRL");
+    wait_ctrl_synced();
+
+    // back-to-back CTRL transfers with no idle cycle between them
+    ctrl_write_taken(32'h0, "CTRL back-to-back");
+    read_expect(ADDR_CTRL, 32'h0, "CTRL back-to-back");
+    ctrl_write_taken(32'h1, "CTRL back-to-back");
+    read_expect(ADDR_CTRL, 32'h1, "CTRL back-to-back");
+    write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL back-to-back");
+    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL back-to-back");
+    read_expect(ADDR_CTRL, 32'h1, "CTRL back-to-back");
+    read_expect(ADDR_CTRL, 32'h1, "CTRL back-to-back");
+    ctrl_write_taken(32'h0, "CTRL back-to-back");
+
+    // CTRL read and written while the copy after a core reset is in flight
+    // The register side sees the end of a core reset up to three clk_apb cycles late, and
+    // a CTRL write still completes at once until then.
+    core_reset(1'b1, -1);
+    read_expect(ADDR_CTRL, 32'h0, "CTRL during the copy after a core reset");
+    wait_apb(2);
+    ctrl_write_taken(32'h1, "CTRL after a core reset");
+    read_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset");
+    core_reset(1'b1, -1);
+    wait_apb(4);
+    ctrl_write_taken(32'h0, "CTRL during the copy after a core reset");
+    read_expect(ADDR_CTRL, 32'h0, "CTRL after a core reset");
+    ctrl_write_taken(32'h1, "CTRL after a core reset");
+    read_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset");
+
+    // the same after a register reset
+    apb_reset_assert(1'b1);
+    apb_reset_release(1'b1);
+    ctrl_write_taken(32'h0, "CTRL after a register reset");
+    read_expect(ADDR_CTRL, 32'h0, "CTRL after a register reset");
+    ctrl_write_taken(32'h1, "CTRL after a register reset");
     wait_ctrl_synced();
 
     // errors change nothing
@@ -1008,6 +1081,8 @@ module wge_tb;
   // resets in traffic and across a CTRL write
   task automatic run_resets();
     int small_tile;
+    int dense_tile;
+    int dense_beats;
     int steal_tile;
     int beats;
     int length;
@@ -1018,8 +1093,10 @@ module wge_tb;
     bit aborted;
     watchdog_cycles = 250000;
     load_case("small", small_tile);
+    load_case("lopsided", dense_tile);
     steal_tile = small_tile;
     beats = tile_in_end[small_tile] - tile_in_first[small_tile];
+    dense_beats = tile_in_end[dense_tile] - tile_in_first[dense_tile];
     start_run();
 
     // core reset alone in a tile, steal_en 0
@@ -1137,6 +1214,26 @@ module wge_tb;
     send_tile(small_tile, 0);
     wait_drain(20000);
     read_expect(ADDR_STEALS, 32'h0, "STEALS with steal_en 0 after the sweep");
+    check_counters_exact();
+
+    // core reset with the lanes idle after a dense tile, then the tile again
+    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+    wait_ctrl_synced();
+    send_tile(dense_tile, 0);
+    wait_drain(30000, 100);
+    core_reset(1'b1, dense_tile);
+    wait_drain(30000);
+    check_counters_exact();
+
+    // core reset in the middle of a dense tile, then the tile again
+    fork
+      send_tile(dense_tile, 0);
+      begin
+        wait_beats_in($urandom_range(dense_beats - 2, dense_beats / 4));
+        core_reset(1'b1, dense_tile);
+      end
+    join
+    wait_drain(30000);
     check_counters_exact();
   endtask
 
