@@ -767,9 +767,15 @@ difference. Each case has in.hex (one beat a line, ``{in_last, in_data}``), exp.
        throughout, tile 2 with chunks 0, 7, 8 and 15 all-zero (dropped)
    * - specials
      - 1
-     - 1,040
-     - NaN, infinities, explicit zeros against infinities, subnormals of both formats,
-       largest magnitudes, cancellation, rounding order
+     - 1,044
+     - NaN, infinities, NaN and infinite partial sums under later passes, explicit zeros
+       against infinities, subnormals of both formats, largest magnitudes, cancellation,
+       rounding order
+   * - lopsided
+     - 2
+     - 1,861
+     - rows 0 to 7 dense and the others about 2%, tile 1 with chunks 1, 4, 5, 9 and 14
+       all-zero (dropped)
    * - clustered
      - 1
      - 1,663
@@ -794,9 +800,10 @@ marks the 512th. The runs are:
      - FIGURE tile_cycles, at most 10,000 at 8 lanes and 20,000 below (``+lanes=N`` gives
        the bench the lane count), TILE_CYCLES and exact counters; the activity for power
    * - steal
-     - skewed
+     - skewed, lopsided
      - steals granted and refused (STEALS, REFUSALS nonzero), exact results, and no steal
-       with CTRL.steal_en cleared
+       with CTRL.steal_en cleared; then the two lopsided tiles, where several thieves hold
+       rows of one victim
    * - backtoback
      - backtoback
      - three tiles with no gap, the all-zero row sent as +0, an empty chunk-0 pass, dropped
