@@ -63,3 +63,14 @@ and no routing, so overflow and DRC are not yet measured (n/a).
      - n/a
      - 6,660
      - ci-1.rst
+   * - place-3
+     - top
+     - a3bba6e
+     - placement with repair
+     - +7.5
+     - 0
+     - -7.5
+     - n/a
+     - n/a
+     - 4,940 (synthesis)
+     - place-3.rst

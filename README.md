@@ -15,7 +15,8 @@ the south edge. `runs/pictures/wge_top-place.png` shows the top.
 
 **Status: not signed off.** Both levels are complete in RTL and pass every run of the
 self-checking testbench. Both are synthesized on the restricted cell list and placed. The
-partition meets the placement timing target and the top does not yet. Clock trees,
+partition and the top both meet the placement timing target (within 56 ps at the slow
+corner). Clock trees,
 routing, GDS and a full `signoff run` are still ahead. Known misses are listed in
 `signoff/pending`.
 
@@ -25,17 +26,17 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off; within 56 ps at placement | partition -0.8 ps (ci-1, bbb6600), top -89.3 ps (place-2, 93a20ad) at placement, ideal clocks | runs/ci-1.rst, runs/place-2.rst |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off; within 56 ps at placement | partition -0.8 ps (ci-1, bbb6600), top +7.5 ps (place-3, a3bba6e) at placement, ideal clocks | runs/ci-1.rst, runs/place-3.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,522 cycles at LANES=6 on RTL | bench workload, 93a20ad |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 54,118 cells, 8,004 flops | place-2 |
-| top size | about 16,000 cells | 40,582 cells, 10,272 flops | place-2 |
+| top size | about 16,000 cells | 33,962 cells, 10,259 flops | place-3 |
 | partition starting utilization | 52% | 52% by construction, 56% after placement | place-2 |
 | channels between partitions | at most 12 um | 10 um | place-2 |
-| withdrawn cells | none at either level | none in either netlist or placed database | `make audit`, place-2 |
-| SLVT share | at most 35% | partition 0.0%, top 3.7% (placed) | `make audit`, place-2 |
+| withdrawn cells | none at either level | none in either netlist or placed database | `make audit`, place-2 and place-3 |
+| SLVT share | at most 35% | partition 0.0%, top 0.2% (placed) | `make audit`, place-2 and place-3 |
 | static IR drop | 1.0% partition, 1.5% top | not run yet | |
-| hold at SS and FF | met | not repaired yet (-9.8 ps and -7.7 ps ideal at SS) | place-2 |
+| hold at SS and FF | met | not repaired yet (-9.5 ps and -7.5 ps ideal at SS) | ci-1, place-3 |
 
 The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
 8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
