@@ -38,7 +38,7 @@ derived from the state after the edge instead.
    slack  levels  cell_ps  wire_ps  start -> end
    7.5    16      517      23       in_data[222] -> u_ingest.chunk[2]_reg
    7.9    15      637      342      u_reset.core_pipe_n[1]_reg -> tile_sent[0]_reg
-   10.1   11      ...      ...      u_reset.core_pipe_n[1]_reg -> u_load_sender.word_end[1]_reg
+   10.1   11      528      431      u_reset.core_pipe_n[1]_reg -> u_load_sender.word_end[1]_reg
 
 The reset pipeline's fan-out across the 890 um spine is now the longest wire. It is the
 first candidate for the clock-tree stage, where a reset tree or one more pipeline register
