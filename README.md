@@ -11,7 +11,7 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 ![Placed partition](runs/pictures/wge_partition-place.png)
 
 The placed partition (run place-2): six SRAMs along the north edge in facing pairs, pins on
-the south edge. `runs/pictures/wge_top-place.png` shows the top.
+the south edge. `runs/pictures/wge_top-place.png` shows the placed top (run place-3).
 
 **Status: not signed off.** Both levels are complete in RTL and pass every run of the
 self-checking testbench. Both are synthesized on the restricted cell list and placed. The
