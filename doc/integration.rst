@@ -8,11 +8,12 @@ stream formats and registers are in *Oronoco-WGE interface*, and the function in
 Hand-off views
 --------------
 
-``make views`` builds, from a clean checkout, the views of both levels under
-``build/flow/LEVEL/views``: GDS, abstract LEF, Liberty for the slow, typical and fast
-corners, the netlist, SPEF and the SDC of each mode. The partition's views are also the
-ones the top is built from. Figures that rest on the SRAM models are estimates, because
-those models have typical timing only.
+The hand-off views of both levels (GDS, abstract LEF, Liberty for the slow, typical and
+fast corners, netlist, SPEF and the SDC of each mode) are built under
+``build/flow/LEVEL/views`` from a clean checkout. So far the flow ends at placement, and
+``make wge_partition-views`` writes the partition's abstract LEF and Liberty from its placed
+database, which is what the top is placed against. Figures that rest on the SRAM models are
+estimates, because those models have typical timing only.
 
 Clocks and resets
 -----------------
