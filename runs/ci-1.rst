@@ -22,3 +22,10 @@ place-2, where the place stage still ran the settings from before the flow was c
 Every path near zero is logic depth (900 ps of cells against 30 ps of wire), so the next
 gains are in the RTL: the partial-sum bank's column index into the adders' first stage,
 and the lane's accumulate loop, which must stay one cycle.
+
+A second clean clone (commit 0486061, same partition RTL and flow) gave WNS -1.3 ps and
+TNS -2.5 ps. The synthesized netlists of the two runs have the same content key but
+number their internal nets in a different order, so placement starts from a different
+netlist text. Synthesis is therefore not yet repeatable to the bit, and the figures of
+record move by about a picosecond between identical builds. The CI run of 0486061 passed
+all twelve steps in about 26 minutes.

@@ -49,3 +49,12 @@ The FP32 adder mutant shows that no case merges a finite pass into a partial sum
 already NaN on the adder's first operand, where the result must stay NaN. The lane-gate mutant needs a reset
 while a lane's gate is closed. The column-reader mutants need two thieves holding rows of
 one victim at the same time.
+
+Second look
+-----------
+
+A later bench adds NaN and infinite partial sums to the specials case (commit 79dd8e3). A
+hand-made copy of the adder mutant in every instance fails it, but the CI run of commit
+0486061 still lists survivor 10. The drawn mutant sits in one instance only, adder 4 of
+partition 6, and the new rows (10 to 13) belong to partition 1, so no NaN partial sum ever
+reaches that adder. The test needs such rows in every partition and in every lane position.
