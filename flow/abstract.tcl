@@ -1,14 +1,20 @@
 # Abstract LEF of the placed level, with its reserved tracks open to the level above
 source flow/common.tcl
-read_db $build/6_place.odb
+read_db $::env(VIEW_DB)
 
 set block [ord::get_db_block]
 set tech [$block getTech]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
 
-set draft $build/views/abstract_draft.lef
 file mkdir [file dirname $::env(VIEW)]
+
+# A level that leaves no tracks to the level above is one plain abstract
+if {$::env(RESERVED_LAYER) eq ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW)
+    exit
+}
+set draft $build/views/abstract_draft.lef
 write_abstract_lef -bloat_occupied_layers $draft
 
 # The level owns its routing layers whole, so each is one obstruction over the die, but for two

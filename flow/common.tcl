@@ -33,7 +33,7 @@ proc read_macro_views {corners} {
         foreach corner $corners {
             set copy $::build/views/${name}_$corner.lib
             set stream [open $copy w]
-            puts -nonewline $stream [regsub "library \\(\\s*$name\\s*\\)" $text "library (${name}_$corner)"]
+            puts -nonewline $stream [regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library (${name}_$corner)"]
             close $stream
             read_liberty -corner $corner $copy
         }

@@ -54,7 +54,13 @@ STAGE_SETTINGS.pdn := RESERVED_EVERY MACROS
 STAGE_SETTINGS.taps := TAP_CELL TAP_DISTANCE MACRO_HALO MIN_ROW_WIDTH MACROS
 STAGE_SETTINGS.scan := MACROS
 STAGE_SETTINGS.place := PLACE_DENSITY MAX_FANOUT SETUP_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_ORDER SCAN_ENDS SCAN_NOT_LAST MACROS BLOCK_LIBS
+STAGE_SETTINGS.cts := CLOCK_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION MACROS BLOCK_LIBS
+STAGE_SETTINGS.groute := CLOCK_LAYER ROUTE_ADJUST MAX_FANOUT SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION MACROS BLOCK_LIBS
+STAGE_SETTINGS.droute := DROUTE_ITERATIONS MACROS BLOCK_LIBS
+STAGE_SETTINGS.eco := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER MAX_UTILIZATION DROUTE_ITERATIONS MACROS BLOCK_LIBS
+STAGE_SETTINGS.final := FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS MACROS BLOCK_LIBS
 
+block_libs = $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry))))
 settings = $(foreach name,$(STAGE_SETTINGS.$(2)),'$(name)=$($(1).$(name))')
 macro_libs = $(foreach name,$($(1).MACROS),$(KIT)/lib/NLDM/$(name).lib)
 macro_lefs = $(foreach name,$($(1).MACROS),$(KIT)/lef/$(name).lef)
@@ -86,46 +92,87 @@ $(call stage,$(1),floorplan,2_floorplan,$($(1).FLOORPLAN),$(FLOW_BUILD)/$(1)/1_s
 $(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
 $(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
 $(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
-$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry)))))
+$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/10_eco.odb)
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
-# Views of a placed level for the level above: an abstract LEF, and Liberty at each corner, each
-# corner in a session of its own
+# Hand-off views of a routed level: GDS, abstract LEF, netlist, SPEF, the SDC of each mode, and
+# Liberty at each corner, each corner in a session of its own
 VIEW_CORNERS := slow:SS typical:TT fast:FF
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+KIT_GDS := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 define views
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/common.tcl
+$(FLOW_BUILD)/$(1)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $($(1).BLOCK_LEF)
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+		--lef-files $(KIT_LEFS) $(call macro_lefs,$(1)) $($(1).BLOCK_LEF) --reference-dir $(FLOW_BUILD)/$(1)
+
+# The SRAMs have no layout in the kit, so their cells stay empty in the stream.
+$(FLOW_BUILD)/$(1)/11_final.gds: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/klayout.lyt $($(1).BLOCK_GDS)
+	@echo "flow: $(1) gds"
+	@cd $(FLOW_BUILD)/$(1) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=11_final.def \
+		-rd in_files="$(KIT_GDS) $(abspath $($(1).BLOCK_GDS))" -rd seal_file= -rd out_file=11_final.gds \
+		-rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > logs/11_gds.log 2>&1 \
+		|| { tail -20 logs/11_gds.log; rm -f 11_final.gds; exit 1; }
+	@if grep -E "^\[ERROR\]" $(FLOW_BUILD)/$(1)/logs/11_gds.log; then rm -f $$@; exit 1; fi
+
+$(FLOW_BUILD)/$(1)/views/$(1).gds: $(FLOW_BUILD)/$(1)/11_final.gds
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+$(FLOW_BUILD)/$(1)/views/$(1).v: $(FLOW_BUILD)/$(1)/11_final.odb
+	@mkdir -p $$(@D)
+	@cp $(FLOW_BUILD)/$(1)/11_final.v $$@
+
+$(FLOW_BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+$(FLOW_BUILD)/$(1)/views/$(1).spef: $(FLOW_BUILD)/$(1)/11_final.odb flow/spef.tcl flow/common.tcl
+	@mkdir -p $$(@D)
+	@echo "flow: $(1) spef"
+	@env $$(call flow_env,$(1),final) SPEF_DB=$$< SPEF_OUT=$$@ $(OPENROAD) flow/spef.tcl > $(FLOW_BUILD)/$(1)/logs/12_spef.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/12_spef.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_spef.log
+
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/11_final.odb flow/abstract.tcl flow/common.tcl
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) abstract"
-	@env $$(call flow_env,$(1),floorplan) VIEW=$$@ $(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/7_abstract.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/7_abstract.log; exit 1; }
-	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/7_abstract.log
+	@env $$(call flow_env,$(1),floorplan) VIEW_DB=$$< VIEW=$$@ $(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/12_abstract.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/12_abstract.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_abstract.log
 
-.PHONY: $(1)-views
-$(1)-views: $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach entry,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(word 1,$(subst :, ,$(entry))).lib)
+.PHONY: $(1)-views $(1)-gds
+$(1)-gds: $(FLOW_BUILD)/$(1)/11_final.gds
+$(1)-views: $(foreach kind,gds v spef lef func.sdc shift.sdc,$(FLOW_BUILD)/$(1)/views/$(1).$(kind)) \
+	$(foreach entry,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(word 1,$(subst :, ,$(entry))).lib)
 endef
 
 # $(1) level, $(2) view name, $(3) corner
 define view_lib
-$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/6_place.odb flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
+$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/$(1).spef flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) $(2) view"
-	@env $$(call flow_env,$(1),place) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW=$$@ $(OPENROAD) flow/timing_model.tcl \
-		> $(FLOW_BUILD)/$(1)/logs/7_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/7_$(2)_view.log; exit 1; }
-	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/7_$(2)_view.log
+	@env $$(call flow_env,$(1),place) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW_DB=$$< VIEW_SPEF=$(FLOW_BUILD)/$(1)/views/$(1).spef VIEW=$$@ \
+		$(OPENROAD) flow/timing_model.tcl > $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log
 	@test -s $$@
 endef
 
-$(eval $(call views,wge_partition))
-$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,wge_partition,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
+$(foreach name,$(LEVELS),$(eval $(call views,$(name))))
+$(foreach name,$(LEVELS),$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,$(name),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))))
 
 # A small picture of each placed level
 define picture
 $(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/6_place.odb flow/picture.tcl flow/picture.py
 	@echo "flow: $(1) picture"
-	@env $$(call flow_env,$(1),place) OUTLINES=$(FLOW_BUILD)/$(1)/outlines.txt $(OPENROAD) flow/picture.tcl \
+	@env $$(call flow_env,$(1),place) VIEW_DB=$$< OUTLINES=$(FLOW_BUILD)/$(1)/outlines.txt $(OPENROAD) flow/picture.tcl \
 		> $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/picture.log; exit 1; }
 	@$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$(1)/outlines.txt $$@
 
@@ -135,8 +182,13 @@ endef
 
 $(foreach name,$(LEVELS),$(eval $(call picture,$(name))))
 
+# The routed level's layout, drawn from its GDS
+$(FLOW_BUILD)/%/layout.png: $(FLOW_BUILD)/%/11_final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $@ --layers $(KIT)/KLayout/asap7.lyp --width 1000
+
 # Cell audit of each level's netlist and placed database
-audit: $(LIB_DIR)/manifest.txt $(foreach name,$(LEVELS),$(FLOW_BUILD)/$(name)/1_synth.v $(FLOW_BUILD)/$(name)/6_place.odb)
+audit: $(LIB_DIR)/manifest.txt $(foreach name,$(LEVELS),$(FLOW_BUILD)/$(name)/1_synth.v $(FLOW_BUILD)/$(name)/6_place.odb \
+	$(FLOW_BUILD)/$(name)/11_final.odb $(FLOW_BUILD)/$(name)/11_final.v)
 	$(PYTHON) scripts/audit_cells.py --withdrawn $(LIB_DIR)/withdrawn.txt $(filter %.v %.odb,$^)
 
 # The audit must fail on each bad case and pass on the good one, as netlist and as database

@@ -7,6 +7,7 @@ patterns=(
     'STA-0367'
     'STA-0368'
     'STA-0369'
+    'STA-1140'
     'not found\.$'
     'FLOW-ERROR'
     'unconstrained endpoints'

@@ -1,6 +1,6 @@
 # Outlines of the placed level's die, macros, cells and pins, for flow/picture.py
 source flow/common.tcl
-read_db $build/6_place.odb
+read_db $::env(VIEW_DB)
 
 set block [ord::get_db_block]
 set stream [open $::env(OUTLINES) w]

@@ -90,6 +90,12 @@ close $stream
 abc -D $::env(CLOCK_PERIOD) {*}$liberty {*}$dont_use -constr $constraints
 opt_clean -purge
 
+# The kept units are flattened once mapped, so that what a unit computes and its parent never reads
+# goes: each lane and adder carries a valid pipeline of its own, and only the first one's is used.
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+
 # Netlist for OpenROAD: ties, no undriven bits, buffers for assigned ports
 hilomap -singleton -hicell TIEHIx1$suffix H -locell TIELOx1$suffix L
 setundef -zero

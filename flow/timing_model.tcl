@@ -1,6 +1,6 @@
-# Liberty view of the placed level at one corner
+# Liberty view of the level at one corner
 source flow/common.tcl
-read_db $build/6_place.odb
+read_db $::env(VIEW_DB)
 
 # One corner a session: with several loaded, every view gets the slow corner's clock-to-output
 set corner $::env(CORNER)
@@ -14,8 +14,10 @@ source $platform/setRC.tcl
 # SDC's input drivers, which write_timing_model would count into every arc.
 set ::scan_enable_free 1
 set ::timing_model 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 file mkdir [file dirname $::env(VIEW)]
 write_timing_model -library_name $name -cell_name $level $::env(VIEW)

@@ -45,3 +45,21 @@ wge_partition.SETUP_MARGIN := 0
 
 # Floorplan check, and the ceiling for timing repair
 wge_partition.MAX_UTILIZATION := 70
+
+# Clock tree: LVT buffers, wires estimated on M5
+wge_partition.CLOCK_LAYER := M5
+wge_partition.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+wge_partition.CTS_CLUSTER_SIZE := 20
+wge_partition.CTS_CLUSTER_DIAMETER := 50
+# Hold repair margin (ps): flat timing reads hold inside a block a few picoseconds worse than alone
+wge_partition.HOLD_MARGIN := 10
+wge_partition.HOLD_BUFFER := BUFx2_ASAP7_75t_L
+
+# Routing: capacity held back on each layer for the detailed router's pin access
+wge_partition.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1
+wge_partition.DROUTE_ITERATIONS := 64
+
+# Final database: filler after routing; physical cells stay out of the netlist
+wge_partition.FINAL_SOURCE := 10_eco
+wge_partition.FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+wge_partition.PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*

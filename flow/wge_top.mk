@@ -11,6 +11,7 @@ wge_top.MACROS := fakeram_256x64 fakeram7_64x256
 
 # The placed partition's views
 wge_top.BLOCK_LEF := $(FLOW_BUILD)/wge_partition/views/wge_partition.lef
+wge_top.BLOCK_GDS := $(FLOW_BUILD)/wge_partition/views/wge_partition.gds
 wge_top.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/views/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/views/wge_partition_fast.lib
 
 # Floorplan
@@ -45,3 +46,21 @@ wge_top.MAX_FANOUT := 64
 wge_top.SETUP_MARGIN := 0
 # Timing repair counts the partitions into the core's utilization, which they fill to 89%
 wge_top.MAX_UTILIZATION := 96
+
+# Clock tree: LVT buffers, wires estimated on M5
+wge_top.CLOCK_LAYER := M5
+wge_top.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+wge_top.CTS_CLUSTER_SIZE := 20
+wge_top.CTS_CLUSTER_DIAMETER := 50
+# Hold repair margin (ps): flat timing reads hold inside a block a few picoseconds worse than alone
+wge_top.HOLD_MARGIN := 10
+wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
+
+# Routing: capacity held back on each layer for the detailed router's pin access
+wge_top.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.15 M7:0.15
+wge_top.DROUTE_ITERATIONS := 64
+
+# Final database: filler after routing; physical cells stay out of the netlist
+wge_top.FINAL_SOURCE := 10_eco
+wge_top.FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+wge_top.PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
