@@ -1,4 +1,4 @@
-# A placed partition with three planted faults, for the floorplan check's self-test
+# A placed partition with planted faults, for the floorplan check's self-test
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
@@ -36,5 +36,27 @@ foreach iterm [$net getITerms] {
         break
     }
 }
+
+# A routed M6 wire on one reserved track and an M5 to M6 via on another
+set tech [$block getTech]
+set m6 [$tech findLayer M6]
+set centres {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} { lappend centres [expr {([$box yMin] + [$box yMax]) / 2}] }
+}
+set centres [lsort -integer $centres]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} break
+}
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $m6 ROUTED
+$encoder addPoint 10000 [lindex $centres 10]
+$encoder addPoint 20000 [lindex $centres 10]
+$encoder newPath [$tech findLayer M5] ROUTED
+$encoder addPoint 30000 [lindex $centres 20]
+$encoder addTechVia [$tech findVia VIA56]
+$encoder end
 
 write_db $::env(BAD_DB)

@@ -209,15 +209,24 @@ audit-selftest: $(LIB_DIR)/manifest.txt
 		|| { echo "audit-selftest: FAIL, the audit failed the good case"; exit 1; }
 	@echo "audit-selftest: PASS, the audit failed every bad case and passed the good one"
 
-# Floorplan and scan targets of the placed partition
-CHECK_SETTINGS := UTILIZATION MAX_UTILIZATION ASPECT MACRO_ROW MACRO_HALO PIN_SIDES ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY SCAN_CHAINS SCAN_NOT_LAST
+# Floorplan and scan targets of each level, on its placed database or, with CHECK_STAGE=11_final, its routed one
+CHECK_STAGE ?= 6_place
+CHECK_SETTINGS := UTILIZATION MAX_UTILIZATION ASPECT MACRO_ROW MACRO_HALO CHANNEL PIN_SIDES ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY \
+	SCAN_CHAINS SCAN_ENDS SCAN_NOT_LAST
 check_env = $(foreach name,$(CHECK_SETTINGS),'$(name)=$($(1).$(name))') 'PIN_LAYERS=$($(1).PIN_LAYER)'
 
-check-floorplan: $(FLOW_BUILD)/wge_partition/6_place.odb
+.PHONY: check-floorplan-top check-floorplan-top-selftest
+
+check-floorplan: $(FLOW_BUILD)/wge_partition/$(CHECK_STAGE).odb
 	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep check_floorplan; \
 		exit $${PIPESTATUS[0]}
 
-# The check must fail on a placed partition with a macro unmirrored, a pin moved north and a chain cut
+check-floorplan-top: $(FLOW_BUILD)/wge_top/$(CHECK_STAGE).odb
+	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_top) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -E "check_floorplan|^Error"; \
+		exit $${PIPESTATUS[0]}
+
+# The check must fail on a placed partition with a macro unmirrored, a pin moved north, a chain cut, and
+# a wire and a via on two reserved M6 tracks
 check-floorplan-selftest: $(FLOW_BUILD)/wge_partition/6_place.odb
 	@mkdir -p $(FLOW_BUILD)/check
 	@env GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/check/bad.odb $(OPENROAD) flow/check_floorplan_bad.tcl > $(FLOW_BUILD)/check/bad.log 2>&1 \
@@ -227,7 +236,28 @@ check-floorplan-selftest: $(FLOW_BUILD)/wge_partition/6_place.odb
 		grep check_floorplan $(FLOW_BUILD)/check/check.log; echo "check-floorplan-selftest: FAIL, the check passed a bad database"; exit 1; \
 	fi
 	@grep "check_floorplan: FAIL" $(FLOW_BUILD)/check/check.log
-	@for expected in "is R0, not MY" "pins off their side" "does not reach scan_out"; do \
+	@for expected in "is R0, not MY" "pins off their side" "does not reach scan_out" ", 2 of them used"; do \
 		grep -q "$$expected" $(FLOW_BUILD)/check/check.log || { echo "check-floorplan-selftest: FAIL, no failure '$$expected'"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: PASS, the check failed the bad database on each planted fault"
+
+# The top's check must pass the placed top and fail a copy with a partition moved into its neighbour's
+# channel, a partition turned and unfixed, a cell in a channel, a pin on the wrong side, an M8 wire,
+# chain 0 cut and P5's last scan_out cut from the top's
+check-floorplan-top-selftest: $(FLOW_BUILD)/wge_top/6_place.odb
+	@mkdir -p build/check_top
+	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_top) $(OPENROAD) flow/check_floorplan.tcl > build/check_top/good.log 2>&1 \
+		|| { grep -E "check_floorplan|^Error" build/check_top/good.log; echo "check-floorplan-top-selftest: FAIL, the check failed the good database"; exit 1; }
+	@env GOOD_DB=$< BAD_DB=build/check_top/bad.odb $(OPENROAD) flow/check_floorplan_top_bad.tcl > build/check_top/bad.log 2>&1 \
+		|| { echo "check-floorplan-top-selftest: no bad database"; exit 1; }
+	@if env CHECK_DB=build/check_top/bad.odb CHECK_CHAINS=1 $(call check_env,wge_top) $(OPENROAD) flow/check_floorplan.tcl \
+		> build/check_top/check.log 2>&1; then \
+		grep check_floorplan build/check_top/check.log; echo "check-floorplan-top-selftest: FAIL, the check passed a bad database"; exit 1; \
+	fi
+	@grep "check_floorplan: FAIL" build/check_top/check.log
+	@for expected in "channel between P0 and P1 is" "g_partition[6].u_partition is R0, not MX" "g_partition[6].u_partition is not fixed" \
+		"1 cells lie outside the spine" "1 pins off their side" "signal wire shapes above M7" \
+		"chain 0 from scan_in[0] does not reach g_partition[0].u_partition/scan_in[0]" "chain 5: scan_out[3] of g_partition[5].u_partition is open"; do \
+		grep -qF "$$expected" build/check_top/check.log || { echo "check-floorplan-top-selftest: FAIL, no failure '$$expected'"; exit 1; }; \
+	done
+	@echo "check-floorplan-top-selftest: PASS, the check passed the placed top and failed its copy on each planted fault"
