@@ -1,0 +1,19 @@
+// Clock gate cell CELL_NAME, which the Liberty import leaves out
+module CELL_NAME (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
