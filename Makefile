@@ -5,9 +5,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model cases-check unit bench-signoff
+.PHONY: all ci signoff model cases-check unit bench-signoff
 
-all: wge_partition-views wge_top-place audit
+all: wge_partition-views wge_top-views audit
 
 include flow/flow.mk
 
@@ -25,3 +25,7 @@ unit:
 # The checks that run on every landing
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, the sign-off command at each, and the project's own checks
+signoff:
+	bash scripts/signoff.sh
