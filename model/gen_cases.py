@@ -7,11 +7,15 @@ import sys
 
 from model.wge_model import (
     CHUNKS,
+    ENTRY_LAST,
+    ENTRY_VALID,
     POSITIONS,
     ROWS,
     SAMPLES,
     dense_reference,
-    encode_stream,
+    encode_column,
+    encode_tile,
+    pack_words,
     run_stream,
 )
 
@@ -22,12 +26,16 @@ FINITE_E5M2 = [code for code in range(256) if code & 0x7F != 0x00 and code & 0x7
 
 
 class Tile:
-    """Dense operands of one tile: activations[b][r] (None is an implicit zero), gradients[b][j], masks[b]."""
+    """Dense operands of one tile: activations[b][r] (None is an implicit zero), gradients[b][j], masks[b].
+
+    columns maps (chunk, row) to column words sent in place of the encoded ones, for malformed input.
+    """
 
     def __init__(self, generator):
         self.activations = [[None] * ROWS for _ in range(SAMPLES)]
         self.gradients = [[generator.choice(FINITE_E5M2) for _ in range(ROWS)] for _ in range(SAMPLES)]
         self.masks = [0] * SAMPLES
+        self.columns = {}
 
     def operands(self):
         return self.activations, self.gradients, self.masks
@@ -173,6 +181,13 @@ def specials():
     place(99, 13, 0x38)
     set_gradients(99, {column: 0x7C for column in range(ROWS)})
 
+    # NaN and infinite partial sums on the first adder operand of every partition and lane
+    for row in (2, 14, 21, 29, 33, 42, 50, 58):
+        place(448, row, 0x7F, mask=0x0E)
+        place(449, row, 0x38, mask=0xF0)
+        place(501, row, 0x40, mask=0xFE)
+    set_gradients(449, {column: 0x7C if (column + column // 8) % 2 else 0xFC for column in range(ROWS)})
+
     # infinity in the last chunk
     place(500, 31, 0x38, mask=0x80)
     set_gradients(500, {63: 0x7C})
@@ -260,6 +275,59 @@ def specials():
     return [tile]
 
 
+def rotating():
+    # A dropped chunk follows each dense one, so its chunk end reaches the victim while the
+    # thieves, freed one by one, still take the victim's rows.
+    generator = random.Random(8)
+    orders = [lambda pair: pair, lambda pair: (5 * pair + 3) % 8]
+    tiles = []
+    for order in orders:
+        def density(sample, row):
+            victim = order(sample // (2 * POSITIONS))
+            if row // 8 == victim:
+                return 0.7
+            return 0.1 * ((row // 8 - victim) % 8) if row % 8 == victim else 0.0
+
+        def blocks(sample, block):
+            return 0.5 if sample // POSITIONS % 2 == 0 else 0.0
+
+        tiles.append(random_tile(generator, density, blocks))
+    return tiles
+
+
+def dense():
+    generator = random.Random(9)
+    tile = Tile(generator)
+    for sample in range(POSITIONS):
+        tile.masks[sample] = 0xFF
+        for row in range(ROWS):
+            tile.activations[sample][row] = generator.choice(FINITE_E4M3)
+    return [tile]
+
+
+def malformed():
+    generator = random.Random(10)
+    tiles = [random_tile(generator, constant(0.1), constant(0.3)) for _ in range(2)]
+
+    # ten words of four values, positions 0 to 39
+    words = []
+    for index in range(40):
+        entry = ENTRY_VALID | (ENTRY_LAST if index == 39 else 0) | generator.choice(FINITE_E4M3)
+        if index % 4 == 0:
+            words.append(0)
+        words[-1] |= entry << (16 * (index % 4))
+    tiles[0].columns[(0, 3)] = words
+
+    # runs of 30 and 31 that carry the positions past 255, 127 positions a word
+    words = [0, 0, 0]
+    for index in range(12):
+        run = 30 if index % 4 == 3 else 31
+        entry = ENTRY_VALID | (ENTRY_LAST if index == 11 else 0) | run << 9 | generator.choice(FINITE_E4M3)
+        words[index // 4] |= entry << (16 * (index % 4))
+    tiles[0].columns[(0, 12)] = words
+    return tiles
+
+
 def lopsided():
     generator = random.Random(7)
 
@@ -295,6 +363,9 @@ CASES = [
     ("backtoback", backtoback, "row 10 and (row 20, block 6) empty in chunk 0 of tile 0, row 5 all zero in tile 1, chunks 0, 7, 8 and 15 of tile 2 dropped"),
     ("specials", specials, "NaN, infinities, NaN and infinite partial sums under later passes, explicit zeros against infinities, subnormals, maximum magnitudes, cancellation and rounding order"),
     ("lopsided", lopsided, "partition 0 dense and the others about 2%, tile 1 with chunks 1, 4, 5, 9 and 14 all-zero (dropped)"),
+    ("rotating", rotating, "even chunks with one partition at 70% in all rows, a different one each time, and one row of each other partition at 10% to 70%, odd chunks all-zero (dropped)"),
+    ("dense", dense, "chunk 0 with every row full and every mask bit set, the other chunks all-zero (dropped)"),
+    ("malformed", malformed, "tile 0 with a column of ten words and a column whose positions pass 255 in chunk 0, then a well-formed tile, both 10% density"),
     ("clustered", clustered, "gradient blocks nonzero only for samples 0 to 255, activations 50%"),
     ("small", small, "10% density everywhere"),
 ]
@@ -302,14 +373,50 @@ CASES = [
 
 # Files
 
+def encode_chunk(tile, chunk):
+    """Beats of one chunk of a tile, with its replaced columns in place of the encoded ones."""
+    base = chunk * POSITIONS
+    mask_beat = 0
+    gradient_words = []
+    for position in range(POSITIONS):
+        mask = tile.masks[base + position]
+        mask_beat |= mask << (8 * position)
+        for block in range(8):
+            if mask >> block & 1:
+                columns = tile.gradients[base + position][8 * block:8 * block + 8]
+                gradient_words.append(sum(code << (8 * lane) for lane, code in enumerate(columns)))
+
+    column_words = []
+    for row in range(ROWS):
+        entries = [(position, tile.activations[base + position][row])
+                   for position in range(POSITIONS) if tile.activations[base + position][row] is not None]
+        column_words.extend(tile.columns.get((chunk, row)) or encode_column(entries))
+    return [mask_beat] + pack_words(gradient_words) + pack_words(column_words)
+
+
+def encode_tiles(tiles):
+    beats = []
+    for tile in tiles:
+        if not tile.columns:
+            beats.extend(encode_tile(*tile.operands()))
+            continue
+        data = [beat for chunk in range(CHUNKS) for beat in encode_chunk(tile, chunk)]
+        beats.extend((beat, index == len(data) - 1) for index, beat in enumerate(data))
+    return beats
+
+
 def write_case(directory, name, tiles, description, cross_check):
-    beats = encode_stream([tile.operands() for tile in tiles])
+    beats = encode_tiles(tiles)
     result = run_stream(beats)
-    if result.tiles != len(tiles) or result.format_error or result.malformed or result.partial_tile:
+    if result.tiles != len(tiles) or result.format_error or result.partial_tile:
         raise RuntimeError(f"{name}: the model does not take its own stream")
+    if bool(result.malformed) != any(tile.columns for tile in tiles):
+        raise RuntimeError(f"{name}: the model notes {len(result.malformed)} malformed columns")
 
     if cross_check:
         for index, tile in enumerate(tiles):
+            if tile.columns:
+                continue
             reference = dense_reference(*tile.operands())
             for (row, block), data in reference.items():
                 if result.out[(index, row, block)] != data:

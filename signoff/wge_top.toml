@@ -50,3 +50,13 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[coverage.exclude]]
+module = "wge_ingest"
+text = ["default: begin"]
+reason = "Parse is reset to EXPECT_MASK and its next state is only ever EXPECT_MASK, EXPECT_GRADIENT or EXPECT_ACTIVATION, so the other codes of parse_t never occur."
+
+[[coverage.exclude]]
+module = "wge_load_sender"
+text = ["end else if (gradient_empty) begin"]
+reason = "A gradient beat reaches the head only after its chunk's four mask words, and the ingest sends exactly the beats that the mask's set bits fill, so the address walk always holds a word for it. A chunk end is pending only after a partition's last column word or an all-zero mask, and neither is followed by a gradient beat."

@@ -9,6 +9,9 @@ module wge_tb;
   localparam int MAX_SLOTS = 64;
   localparam int MAX_ERRORS = 10;
   localparam int APB_TIMEOUT = 4000;
+  localparam int COPY_WAITS = 3;
+  // Partition 7 starts the full chunk of the dense case about 800 cycles after its first beat.
+  localparam int HALF_RESET_CYCLES = 1200;
   localparam logic [255:0] EXP_EMPTY = {8{32'hDEAD_BEEF}};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -287,6 +290,7 @@ module wge_tb;
   int slots = 0;
   int slot_tile [0:MAX_SLOTS-1];
   int slot_beats [0:MAX_SLOTS-1];
+  bit slot_values [0:MAX_SLOTS-1];
   longint slot_first_cycle [0:MAX_SLOTS-1];
   longint slot_end_cycle [0:MAX_SLOTS-1];
   realtime slot_first_time [0:MAX_SLOTS-1];
@@ -305,13 +309,14 @@ module wge_tb;
     slots_done = 0;
   endtask
 
-  function automatic int expect_tile(input int tile);
+  function automatic int expect_tile(input int tile, input bit values);
     if (slots >= MAX_SLOTS) begin
       $display("BENCH FAIL %s: more than %0d expected tiles", test_name, MAX_SLOTS);
       $finish;
     end
     slot_tile[slots] = tile;
     slot_beats[slots] = 0;
+    slot_values[slots] = values;
     slot_first_cycle[slots] = -1;
     slot_end_cycle[slots] = -1;
     slots++;
@@ -340,7 +345,7 @@ module wge_tb;
     if (index % 8 != 0 && seen[index - 1] < slot + 1)
       error($sformatf("row %0d block %0d of tile slot %0d left before block %0d", index / 8, index % 8, slot, index % 8 - 1));
     line = tile_exp_base[slot_tile[slot]] + index;
-    if (out_data !== exp_mem[line])
+    if (slot_values[slot] && out_data !== exp_mem[line])
       error($sformatf("dW row %0d block %0d tile slot %0d: got %h expected %h",
                       index / 8, index % 8, slot, out_data, exp_mem[line]));
     slot_beats[slot]++;
@@ -415,14 +420,14 @@ module wge_tb;
   int src_tile_number = 0;
 
   // Sends one tile of a loaded case. last_at moves in_last to that beat of the tile, and
-  // NO_LAST leaves it out.
-  task automatic send_tile(input int tile, input int gap_pct, input int last_at = -1);
+  // NO_LAST leaves it out. With values 0 the tile's beats are checked but not their data.
+  task automatic send_tile(input int tile, input int gap_pct, input int last_at = -1, input bit values = 1'b1);
     int beat;
     int slot;
     bit pending;
     logic [256:0] word;
     core_drive_point();
-    slot = expect_tile(tile);
+    slot = expect_tile(tile, values);
     beat = tile_in_first[tile];
     pending = 1'b1;
     while (beat < tile_in_end[tile] && !src_abort) begin
@@ -583,13 +588,15 @@ module wge_tb;
   endtask
 
   // A CTRL write with the core running ends only once the core has taken the value, so it
-  // waits in its access phase and STATUS.ctrl_synced reads 1 right after it.
+  // waits in its access phase and STATUS.ctrl_synced reads 1 right after it. The acknowledge
+  // crosses a two-flop synchronizer after the request has been raised, so the access phase
+  // takes at least COPY_WAITS clk_apb cycles, against one for a register in clk_apb.
   task automatic ctrl_write_taken(input logic [31:0] value, input string name);
     logic [31:0] data;
     bit slverr;
     write_expect(ADDR_CTRL, value, 1'b0, name);
-    if (apb_waits == 0)
-      error($sformatf("%s write of 0x%08h ends without a wait while the core runs", name, value));
+    if (apb_waits < COPY_WAITS)
+      error($sformatf("%s write of 0x%08h ends after %0d waits while the core runs", name, value, apb_waits));
     apb_read(ADDR_STATUS, data, slverr);
     if (slverr || !data[2])
       error($sformatf("STATUS 0x%08h pslverr %0b right after the %s write, expected ctrl_synced 1", data, slverr, name));
@@ -769,22 +776,21 @@ module wge_tb;
       error("no steal request refused on the skewed case");
     check_counters_exact();
 
-    // tile 1 again with steal_en 0
-    write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
-    wait_ctrl_synced();
+    // a sparse tile with steal_en 0
+    load_case("small", tile);
+    ctrl_write_taken(32'h0, "CTRL");
     read_value(ADDR_STEALS, "STEALS", steals);
     read_value(ADDR_REFUSALS, "REFUSALS", refusals);
-    send_tile(tile + 1, 0);
+    send_tile(tile, 0);
     wait_drain(30000);
-    report_tile("skewed tile 1 with steal_en 0", 2);
+    report_tile("small with steal_en 0", 2);
     read_expect(ADDR_STEALS, steals, "STEALS after a tile with steal_en 0");
     read_expect(ADDR_REFUSALS, refusals, "REFUSALS after a tile with steal_en 0");
     check_counters_exact();
 
     // one dense partition robbed by seven idle ones, two tiles with no gap
     load_case("lopsided", tile);
-    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
-    wait_ctrl_synced();
+    ctrl_write_taken(32'h1, "CTRL");
     send_tile(tile, 0);
     send_tile(tile + 1, 0);
     wait_drain(30000);
@@ -794,6 +800,20 @@ module wge_tb;
     $display("bench: STEALS %0d after the lopsided tiles", data);
     if (data == steals)
       error("no steal granted on the lopsided case");
+    check_counters_exact();
+
+    // the dense partition moves each chunk, so every partition lends to several thieves at once
+    load_case("rotating", tile);
+    steals = data;
+    send_tile(tile, 0);
+    send_tile(tile + 1, 0);
+    wait_drain(30000);
+    report_tile("rotating tile 0", 5);
+    report_tile("rotating tile 1", 6);
+    read_value(ADDR_STEALS, "STEALS", data);
+    $display("bench: STEALS %0d after the rotating tiles", data);
+    if (data == steals)
+      error("no steal granted on the rotating case");
     check_counters_exact();
   endtask
 
@@ -906,14 +926,12 @@ module wge_tb;
     read_expect(ADDR_TILE_CYCLES, 32'h0, "TILE_CYCLES");
 
     // CTRL
-    write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
+    ctrl_write_taken(32'h0, "CTRL");
     read_expect(ADDR_CTRL, 32'h0, "CTRL");
-    wait_ctrl_synced();
-    write_expect(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL");
+    ctrl_write_taken(32'hFFFF_FFFE, "CTRL");
     read_expect(ADDR_CTRL, 32'h0, "CTRL");
-    write_expect(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, "CTRL");
+    ctrl_write_taken(32'hFFFF_FFFF, "CTRL");
     read_expect(ADDR_CTRL, 32'h1, "CTRL");
-    wait_ctrl_synced();
 
     // back-to-back CTRL transfers with no idle cycle between them
     ctrl_write_taken(32'h0, "CTRL back-to-back");
@@ -1076,6 +1094,15 @@ module wge_tb;
     wait_ctrl_synced();
     read_expect(ADDR_STATUS, 32'h4, "STATUS after a core reset");
     check_counters_exact();
+
+    // malformed columns, then a well-formed tile
+    // A column of ten words and positions past 255 give undefined results, so only the beats
+    // of that tile are checked. The engine must not hang and must go on with the next tile.
+    load_case("malformed", tile);
+    send_tile(tile, 0, -1, 1'b0);
+    send_tile(tile + 1, 0);
+    wait_drain(20000);
+    check_counters_exact();
   endtask
 
   // resets in traffic and across a CTRL write
@@ -1083,6 +1110,8 @@ module wge_tb;
     int small_tile;
     int dense_tile;
     int dense_beats;
+    int full_tile;
+    int target;
     int steal_tile;
     int beats;
     int length;
@@ -1094,6 +1123,7 @@ module wge_tb;
     watchdog_cycles = 250000;
     load_case("small", small_tile);
     load_case("lopsided", dense_tile);
+    load_case("dense", full_tile);
     steal_tile = small_tile;
     beats = tile_in_end[small_tile] - tile_in_first[small_tile];
     dense_beats = tile_in_end[dense_tile] - tile_in_first[dense_tile];
@@ -1235,6 +1265,27 @@ module wge_tb;
     join
     wait_drain(30000);
     check_counters_exact();
+
+    // core resets half a block apart while every partition runs full blocks
+    // Every pass of the full chunk has 32 steps, and with steal_en 0 the schedule after the
+    // first beat is fixed, so each partition is in the second half of a block at one of the
+    // two resets. The small tile after each reset must start its first block on the first half.
+    ctrl_write_taken(32'h0, "CTRL");
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      target = slots;
+      fork
+        send_tile(full_tile, 0);
+        begin
+          wait (slots > target && slot_first_cycle[target] >= 0);
+          start = slot_first_cycle[target];
+          while (cycle < start + HALF_RESET_CYCLES + 32 * attempt)
+            @(posedge clk_core);
+          core_reset(1'b0, small_tile);
+        end
+      join
+      wait_drain(20000);
+      check_counters_exact();
+    end
   endtask
 
   // run selection
