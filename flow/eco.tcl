@@ -44,10 +44,10 @@ foreach port [get_ports -filter "direction == input"] {
     if {[string match clk_* $name]} continue
     set path [find_timing_paths -from $port -path_delay min]
     if {$path eq "" || [get_property $path slack] >= $::env(HOLD_MARGIN)} continue
-    set load [get_property [get_property $path endpoint] full_name]
-    set inst [$block findInst [file dirname [string map {\\ ""} $load]]]
+    set load [get_property $path endpoint]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname [get_full_name $load]]]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -net [get_nets -of_objects $port] \
+    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $load -buffer_name eco_hold_$buffered -net_name eco_hold_net_$buffered \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr buffered
 }
