@@ -582,12 +582,12 @@ and every flop shifts. The chains are split by clock.
    * - wge_partition
      - 4
      - clk_core
-     - every partition flop, about 1,430 on each chain
+     - every partition flop, 1,984 to 1,986 on each chain (7,942 flops)
    * - wge_top
      - 8 (chains 0 to 7)
      - clk_core
      - chain ``p`` passes an eighth of the top's core flops and then partition ``p``'s four
-       chains in series, about 6,500 flops
+       chains in series, 9,217 or 9,218 flops
    * - wge_top
      - 1 (chain 8)
      - clk_apb
@@ -595,7 +595,8 @@ and every flop shifts. The chains are split by clock.
 
 Every flop is on a chain, the synchronizers and the SRAM wrappers' flops included. Clock
 gates take scan_en as their test enable. No chain ends on the first stage of a synchronizer.
-A full load of the longest chain takes about 6,500 cycles, 65 us at 100 MHz.
+A full load of the longest chain takes 9,218 cycles, 92 us at 100 MHz. The chain lengths are
+those that the scan shift run traced on the placed databases.
 
 Floorplan and clocking
 ----------------------

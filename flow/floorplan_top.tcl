@@ -163,6 +163,47 @@ foreach index [lsort -integer [dict keys $partitions]] {
 # Rows only in the spine: none in the channels or within the halo of a partition
 cut_rows -halo_width_x $channel -halo_width_y $halo -row_min_width $::env(MIN_ROW_WIDTH)
 
+# A partition pin that drives a top port straight (the last partition chain's scan_out) gets a
+# buffer beside it, fixed on the nearest site of the spine's rows. Electrical repair leaves a net
+# that a block's pin drives as it is, and this one crosses the die; the buffer's own net to the
+# port is then repaired like any other.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered 0
+foreach index [lsort -integer [dict keys $partitions]] {
+    set inst [dict get $partitions $index]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || ![llength [$net getBTerms]]} continue
+        set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$buffered"]
+        set buffer_net [odb::dbNet_create $block "port_buffer_net_$buffered"]
+        foreach bterm [$net getBTerms] { $bterm connect $buffer_net }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$x < [$box xMin] || $x > [$box xMax]} continue
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $row
+                set nearest_distance $distance
+            }
+        }
+        set box [$nearest getBBox]
+        set site [[$nearest getSite] getWidth]
+        $buffer setOrient [$nearest getOrient]
+        $buffer setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
+        $buffer setPlacementStatus FIRM
+        incr buffered
+    }
+}
+puts "floorplan: $buffered partition pins that drive a top port buffered"
+
+# Every signal port gets a buffer of its own, which placement puts beside its pin. A long net that
+# ends on a port alone was left unrepaired, since the port carries no slew limit of its own.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Channel widths as placed
 foreach row {{0 1 2 3} {4 5 6 7}} {
     set widths {}
@@ -203,6 +244,47 @@ if {[llength $unplaced]} {
     exit 1
 }
 place_pins -hor_layers $::env(PIN_LAYER) -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# The port buffer of each port that a partition pin drives is fixed beside its pin. Placement
+# would leave it anywhere along its net, and repair does not split a net that ends on a port.
+set fixed 0
+set port_nets {}
+foreach inst [$block getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} continue
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set output [[$load getInst] findITerm Y]
+        if {$output eq "NULL"} continue
+        foreach bterm [[$output getNet] getBTerms] { lappend port_nets [$bterm getName] }
+    }
+}
+foreach name $port_nets {
+    set bterm [$block findBTerm $name]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {[$box xMin] < [dbu [expr {$die_width / 2}]] ? [$box xMax] + [dbu [expr {5 + 2 * $fixed}]] : [$box xMin] - [dbu [expr {5 + 2 * $fixed}]]}]
+    set nearest ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$x < [$row_box xMin] || $x > [$row_box xMax]} continue
+        set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $row
+            set nearest_distance $distance
+        }
+    }
+    set row_box [$nearest getBBox]
+    set site [[$nearest getSite] getWidth]
+    $driver setOrient [$nearest getOrient]
+    $driver setLocation [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}] [$row_box yMin]
+    $driver setPlacementStatus FIRM
+    incr fixed
+}
+puts "floorplan: $fixed port buffers fixed beside their pins"
 
 # Routing layers, kept in the database for every later stage
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer

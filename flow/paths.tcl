@@ -23,12 +23,13 @@ proc summarize_paths {path count} {
         foreach point $points {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
+            set cells [get_cells -quiet -of_objects $pin]
             if {$previous ne ""} {
                 set step [expr {$arrival - $previous}]
-                set inst [get_full_name [get_cells -of_objects $pin]]
-                if {[get_property $pin direction] eq "output"} {
+                if {[llength $cells] == 1 && [get_property $pin direction] eq "output"} {
+                    set inst [get_full_name $cells]
                     set cell_delay [expr {$cell_delay + $step}]
-                    set master [get_property [get_cells -of_objects $pin] ref_name]
+                    set master [get_property $cells ref_name]
                     if {![regexp {^(SDF|DFF)} $master]} { incr levels }
                     if {[regexp {^(BUF|INV|HB)} $master]} { incr buffers }
                     if {$step > $slowest_delay} {

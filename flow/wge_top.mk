@@ -62,5 +62,5 @@ wge_top.DROUTE_ITERATIONS := 64
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_top.FINAL_SOURCE := 10_eco
-wge_top.FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+wge_top.FILL_CELLS := $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 wge_top.PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*

@@ -3,8 +3,8 @@ design = "designs/wge_partition.json"
 
 [files]
 synth = "build/flow/wge_partition/1_synth.v"
-odb = "build/flow/wge_partition/6_final.odb"
-gds = "build/flow/wge_partition/6_final.gds"
+odb = "build/flow/wge_partition/11_final.odb"
+gds = "build/flow/wge_partition/11_final.gds"
 
 [[mode]]
 name = "func"

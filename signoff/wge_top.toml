@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/wge_top/1_synth.v"
-odb = "build/flow/wge_top/6_final.odb"
-gds = "build/flow/wge_top/6_final.gds"
+odb = "build/flow/wge_top/11_final.odb"
+gds = "build/flow/wge_top/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +18,7 @@ sdc = ["constraints/wge_top.shift.sdc"]
 [[macro]]
 name = "wge_partition"
 lef = "build/flow/wge_partition/views/wge_partition.lef"
-gds = "build/flow/wge_partition/6_final.gds"
+gds = "build/flow/wge_partition/11_final.gds"
 lib = { slow = "build/flow/wge_partition/views/wge_partition_slow.lib", typical = "build/flow/wge_partition/views/wge_partition_typical.lib", fast = "build/flow/wge_partition/views/wge_partition_fast.lib" }
 report = "build/signoff/wge_partition/report.json"
 
