@@ -25,7 +25,9 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 set_dont_use $::env(FLOW_DONT_USE)
 # The dummy loads that balance the tree are CKINVDC cells, which the kit has no layout for.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# CTS_MACRO_INSERTION 0 leaves a hardened block's internal insertion delay out of the balance.
+set insertion [expr {$::env(CTS_MACRO_INSERTION) ? {} : {-no_insertion_delay}}]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion \
     -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 

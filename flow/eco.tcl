@@ -52,6 +52,11 @@ foreach port [get_ports -filter "direction == input"] {
     incr buffered
 }
 puts "eco: $buffered inputs buffered at their registers for hold"
+
+# Slew and capacitance on the extracted wires: the routed estimates left 52 pins of the partition
+# over the library's 320 ps
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 set locked {}
@@ -65,6 +70,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+puts "eco: after repair, on extracted parasitics where wires stand"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Wires of every net whose pins changed, or whose cells moved or changed size
 set changed_cells {}

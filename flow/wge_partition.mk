@@ -48,6 +48,7 @@ wge_partition.MAX_UTILIZATION := 70
 
 # Clock tree: LVT buffers, wires estimated on M5
 wge_partition.CLOCK_LAYER := M5
+wge_partition.CTS_MACRO_INSERTION := 1
 wge_partition.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_partition.CTS_CLUSTER_SIZE := 20
 wge_partition.CTS_CLUSTER_DIAMETER := 50

@@ -49,6 +49,7 @@ wge_top.MAX_UTILIZATION := 96
 
 # Clock tree: LVT buffers, wires estimated on M5
 wge_top.CLOCK_LAYER := M5
+wge_top.CTS_MACRO_INSERTION := 1
 wge_top.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_top.CTS_CLUSTER_SIZE := 20
 wge_top.CTS_CLUSTER_DIAMETER := 50

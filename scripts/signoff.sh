@@ -40,9 +40,13 @@ step top-floorplan make check-floorplan-top CHECK_STAGE=11_final
 step partition-scan-shift python3 scripts/scan_shift.py wge_partition --db build/flow/wge_partition/11_final.odb
 step top-scan-shift python3 scripts/scan_shift.py wge_top --db build/flow/wge_top/11_final.odb \
     --partition-db build/flow/wge_partition/11_final.odb
-step fourstate bash tests/fourstate/run.sh
+step fourstate-rtl bash tests/fourstate/run.sh
+step fourstate-elaborated bash tests/fourstate/run.sh --elaborated
 step flat-timing bash scripts/flat_timing.sh
-step clock-report bash scripts/clock_report.sh
+step partition-clock-report bash scripts/clock_report.sh wge_partition --odb build/flow/wge_partition/11_final.odb \
+    --spef build/flow/wge_partition/views/wge_partition.spef
+step top-clock-report bash scripts/clock_report.sh wge_top --odb build/flow/wge_top/11_final.odb \
+    --spef build/flow/wge_top/views/wge_top.spef
 step netlist-throughput bash scripts/netlist_throughput.sh
 
 if [ "$failed" -gt 0 ]; then

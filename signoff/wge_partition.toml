@@ -36,3 +36,19 @@ input_ns = [0.0, 0.74]
 output_ns = [0.0, 0.74]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Inputs that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["xi_col_data[8]", "xi_col_data[24]", "xi_col_data[40]", "xi_col_data[56]"]
+reason = "bit 8 of each column-word entry is reserved and zero; the entry's value and run are read"
+
+[[allow]]
+what = "unread_input"
+names = ["xi_col_data[14]", "xi_col_data[30]", "xi_col_data[46]", "xi_col_data[62]"]
+reason = "an entry's last bit is not read: the decoder ends a stolen column on xi_col_last, and its own on the row's word count"
+
+[[allow]]
+what = "unread_input"
+names = ["xi_sum_chunk[1]", "xi_sum_chunk[2]", "xi_sum_chunk[3]"]
+reason = "a victim has at most two chunks of a row in flight, so the chunk's parity (xi_sum_chunk[0]) picks the entry that a returned sum belongs to"
