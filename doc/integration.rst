@@ -10,10 +10,13 @@ Hand-off views
 
 The hand-off views of both levels (GDS, abstract LEF, Liberty for the slow, typical and
 fast corners, netlist, SPEF and the SDC of each mode) are built under
-``build/flow/LEVEL/views`` from a clean checkout. So far the flow ends at placement, and
-``make wge_partition-views`` writes the partition's abstract LEF and Liberty from its placed
-database, which is what the top is placed against. Figures that rest on the SRAM models are
-estimates, because those models have typical timing only.
+``build/flow/LEVEL/views`` from a clean checkout by ``make LEVEL-views``. Each is written
+from the level's routed and filled database (``11_final.odb``): the SPEF by OpenRCX, each
+Liberty corner in a session of its own from that SPEF and an SDC without input drivers, and
+the abstract LEF with the partition's reserved M6 tracks and its pin openings left free. The
+partition's views exist (run route-1); the top's do not yet, because its clock tree has not
+converged. Figures that rest on the SRAM models are estimates, because those models have
+typical timing only.
 
 Clocks and resets
 -----------------

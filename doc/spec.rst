@@ -698,7 +698,8 @@ Sizes
      -
 
 These are the plan's figures. The first full synthesis on the restricted list measured
-54,118 cells and 8,004 flops for the partition at 6 lanes, and 40,582 cells and 10,272
+54,118 cells and 8,004 flops for the partition at 6 lanes (53,957 and 7,942 once the unused
+valid pipelines of lanes 1 to 5 and of the adders are swept after mapping), and 40,582 cells and 10,272
 flops for the top's own logic (run place-2). In the partition the partial-sum bank with its
 eight adders, the pass-result queue and the decoder's two row slots are larger than
 planned. In the top most flops are the write-back and return buffers behind the credits.
@@ -829,14 +830,50 @@ marks the 512th. The runs are:
        every clk_core offset of a CTRL write, an access in the first cycle after each reset,
        and CTRL in effect after each reset
 
-Still to be written: a scan shift run through every chain of both levels, and a short
-four-state Icarus run in which no control output is unknown after reset. The steal
-protocol is model-checked in Murphi (``make model``).
+Two more runs cover scan and reset. ``scripts/scan_shift.py`` shifts a pattern through every
+chain of a level's netlist, the partitions' netlists inside the top, and compares each
+scan_out with the delay and polarity that the traced chain gives. ``tests/fourstate/run.sh``
+runs the top through reset, seven APB accesses and one tile in Icarus with every input
+unknown until reset, and checks in_ready and out_valid from the eighth clk_core edge of reset,
+the output beat whenever out_valid is 1, and the APB replies. Icarus 13 does not read the RTL
+itself (named struct patterns, variable indexes into multi-dimensional packed arrays), so the
+run goes through Yosys's elaboration of the same RTL. The steal protocol is model-checked in
+Murphi (``make model``).
 
 The model has its own checks. ``python3 -m model.check_numerics`` compares the numerics with
 known values, with the exact FP8 values of all 65,536 products and with the host's FP32
 addition. ``python3 -m model.check_model`` compares the stream model with a direct
 computation from dense operands and checks the stream error cases.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a3bba6e, whose ``rtl/`` is unchanged in every later commit
+of this landing. After freeze an RTL change needs a reason from a report, a review or a
+failing test. Two are known and not yet made: the Icarus rewrite of the constructs named
+under *Verification*, and a reset guard on the assertion in ``wge_row_control.sv`` that fires
+from random start values before reset.
+
+The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, flops
+     - core (um)
+     - die (um)
+     - die area (um2)
+   * - wge_partition, at 52% starting utilization
+     - 53,957, 7,942
+     - 213.246 x 106.650
+     - 215.406 x 108.832
+     - 23,443
+   * - wge_top, with eight partitions, 10 um channels
+     - 33,962, 10,259
+     - 891.594 x 244.620
+     - 895.950 x 249.168
+     - 223,242
 
 Open points
 -----------
@@ -846,6 +883,7 @@ Open points
 * The steal model covers two partitions and two chunks with single-word columns and
   returns (see *Steal protocol model*). The bench's ``steal`` run covers eight partitions.
 * Positions past 31 and columns of more than eight words give undefined results. The model
-  notes them and goes on. The bench does not drive such input, so it is not shown that the
-  RTL never hangs on them.
+  notes them and goes on. The bench's apb run sends one such tile (a ten-word column and
+  positions past 255) and then a good tile, which comes out exact; that is one case, not a
+  proof that the RTL never hangs.
 * The 8-cycle steal bound is counted in the RTL's stages but not measured by the bench.

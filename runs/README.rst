@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (SS) with 5% OCV and
 30 ps setup uncertainty. Placement rows have ideal clocks, scan flops and clock gates in,
-and no routing, so overflow and DRC are not yet measured (n/a).
+and no routing, so overflow and DRC are not yet measured (n/a). Routed rows give the
+sign-off command's slack on extracted parasitics, and the router's markers as DRC.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +75,25 @@ and no routing, so overflow and DRC are not yet measured (n/a).
      - n/a
      - 4,940 (synthesis)
      - place-3.rst
+   * - route-1
+     - partition
+     - aa1759b (to the ECO), efc6c9b (fill, GDS, views)
+     - GDS, views and a whole ``signoff run``
+     - -0.6
+     - -0.6
+     - met (SS and FF)
+     - 0
+     - 0 markers
+     - 13,025 at global route (57%)
+     - route-1.rst
+   * - route-1
+     - top
+     - efc6c9b
+     - placement (-105.1 ps), then the clock tree, stopped
+     - -720 (after the tree, before repair)
+     - n/a
+     - -628
+     - n/a
+     - n/a
+     - n/a
+     - route-1.rst

@@ -1,0 +1,107 @@
+First full pass
+===============
+
+The partition went from synthesis to GDS and its hand-off views, and through a whole
+``signoff run``. The top was placed from those views, and its clock tree did not converge.
+
+Partition
+---------
+
+Flow of commit aa1759b (stages to the ECO), with the fill and views of commit efc6c9b, eight
+threads. Synthesis flattens the kept units after mapping (53,957 cells, 7,942 flops), and the
+SRAMs' fast-corner timing is read for the first time (a Liberty copy kept its library name
+before, STA-1140).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - notes
+   * - placement
+     - 8 min
+     - ideal clocks
+     -
+     -
+     - 56% utilization
+   * - clock tree and repair
+     - 4 min
+     - +0.78 (estimated)
+     - 0
+     - +9.68
+     - 2,527 hold buffers, the SRAM clock pins on leaf buffers of the register tree
+   * - global route and repair
+     - 12 min
+     - +0.44 (routed estimate)
+     - 0
+     - +7.10
+     - no overflow, 457,053 um, 259 hold buffers
+   * - detailed route
+     - 93 min
+     - -23.7 (extracted)
+     - -56.1
+     - -0.40
+     - 22,695 markers after the first pass, 4,103 after the second, 0 after the sixth
+   * - ECO
+     - 25 min
+     -
+     -
+     -
+     - two inputs buffered at their registers, 96 hold buffers, 132 nets rerouted, 0 markers
+
+The detailed router took 93 minutes at eight threads, with other simulations on the machine;
+each of its first three passes took about 20 minutes.
+
+Sign-off of the routed partition
+--------------------------------
+
+``signoff run signoff/wge_partition.toml -j 6 --record`` on the database above, with the
+RTL of commit 7d590dd. The figures and items that failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup func SS -0.6 ps at one endpoint (u_decoder.parity_reg to
+       u_decoder.found_second[2]_reg); hold met at SS and FF in both modes
+   * - electrical
+     - 52 pins over the 320 ps slew limit at SS (worst u_ports.xo_col_data[22]_reg/D, 423 ps);
+       scan_out[0], scan_out[1], scan_out[2] and xi_wb_credit meet logic with no buffer
+   * - structure
+     - 11 unread inputs not listed (the reserved and last bits of the column word, and the
+       upper chunk bits of a returned sum); listed with their reasons after the run, not rerun
+   * - routing, grid, lvs, placement, parasitics, corners, power, ir
+     - pass (IR with ideal supplies over the 20 M6 pin shapes of each rail)
+
+The ECO stage now repairs slew on the extracted wires, which the run above did not have.
+
+Own checks on the routed partition: the cell audit finds no withdrawn cell in
+``11_final.odb`` or ``11_final.v``, 58,434 cells with SLVT at 0.3%. ``scripts/clock_report.sh``
+at SS gives a mean insertion of 296.9 ps at the registers, 74.4 ps of skew over 7,942
+registers and 28.3 ps over the 467 port registers; the SRAM clock pins arrive 18.7 to
+54.5 ps after the registers' mean.
+
+Top
+---
+
+Commit efc6c9b, with the routed partition's views. Placement first gave -933 ps on the
+chains' last segments, from partition p's scan_out[3] across the die to the top's
+scan_out[p]: repair leaves a net that a block's pin drives, and one that ends on a port.
+With buffers at those partition pins and at every port, fixed beside the eight scan_out pins,
+placement reached -105.1 ps, still on those two longest segments (g_partition[3] and
+g_partition[7] to scan_out[3] and scan_out[7], 318 ps of wire).
+
+The clock tree did not converge. Balancing the partitions' clock pins against their internal
+insertion delay put 1,946 delay buffers into the register tree: the top's registers were
+clocked 1,735 to 1,885 ps after the root, the partitions' pins at 715 ps. Before repair the
+setup slack was -720 ps and the hold slack -628 ps, so the run was stopped.
+
+Next: a tree that does not balance the gated write-back branches by delay buffers (the top
+has about 100 clock gates), or one built with -no_insertion_delay and useful skew at the
+partition pins; and chains that leave each partition into the top's own flops, so that no
+chain segment runs from a partition pin to the west edge.

@@ -8,17 +8,19 @@ for 900 MHz, as eight copies of one hardened partition (`wge_partition`, six SRA
 around a top level (`wge_top`) that parses the inbound stream, broadcasts the gradients,
 moves queued rows from busy partitions to idle ones and sends the results out.
 
-![Placed partition](runs/pictures/wge_partition-place.png)
+![Routed partition](runs/pictures/wge_partition-route.png)
 
-The placed partition (run place-2): six SRAMs along the north edge in facing pairs, pins on
-the south edge. `runs/pictures/wge_top-place.png` shows the placed top (run place-3).
+The routed partition (run route-1, its GDS drawn in KLayout): six SRAMs along the north
+edge in facing pairs, the logic below them, pins on the south edge.
+`runs/pictures/wge_top-place.png` shows the placed top of run place-3.
 
-**Status: not signed off.** Both levels are complete in RTL and pass every run of the
-self-checking testbench. Both are synthesized on the restricted cell list and placed. The
-partition and the top both meet the placement timing target (within 56 ps at the slow
-corner). Clock trees,
-routing, GDS and a full `signoff run` are still ahead. Known misses are listed in
-`signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see the specification's section on the RTL
+freeze). The partition is routed to GDS with its hand-off views, and its whole
+`signoff run` ends on four misses, all listed in `signoff/pending`: 0.6 ps of setup at one
+endpoint, 52 pins over the slew limit, four ports without a buffer, and eleven unread inputs
+that the configuration now lists. The top is placed from the routed partition's views, but
+its clock tree did not converge (run route-1), so the top has no routed database and no
+sign-off run yet.
 
 ## Targets and results
 
@@ -26,17 +28,20 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off; within 56 ps at placement | partition -0.8 ps (ci-1, bbb6600), top +7.5 ps (place-3, a3bba6e) at placement, ideal clocks | runs/ci-1.rst, runs/place-3.rst |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,522 cycles at LANES=6 on RTL | bench workload, 93a20ad |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition -0.6 ps at one endpoint (signoff, route-1); top -105.1 ps at placement, no tree | runs/route-1.rst, aa1759b and efc6c9b |
+| hold at SS and FF | met | partition met in both modes at both corners (signoff, route-1); top not reached | runs/route-1.rst |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL and on the top's placed netlist | bench workload; `scripts/netlist_throughput.sh` on place-3 |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
-| partition size | about 25,000 cells | 54,118 cells, 8,004 flops | place-2 |
-| top size | about 16,000 cells | 33,962 cells, 10,259 flops | place-3 |
-| partition starting utilization | 52% | 52% by construction, 56% after placement | place-2 |
-| channels between partitions | at most 12 um | 10 um | place-2 |
-| withdrawn cells | none at either level | none in either netlist or placed database | `make audit`, place-2 and place-3 |
-| SLVT share | at most 35% | partition 0.0%, top 0.2% (placed) | `make audit`, place-2 and place-3 |
-| static IR drop | 1.0% partition, 1.5% top | not run yet | |
-| hold at SS and FF | met | not repaired yet (-9.5 ps and -7.5 ps ideal at SS) | ci-1, place-3 |
+| partition size | about 25,000 cells | 53,957 cells and 7,942 flops synthesized, 58,434 cells routed | route-1 |
+| top size | about 16,000 cells | 33,962 cells, 10,259 flops synthesized | place-3 |
+| partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
+| channels between partitions | at most 12 um | 10.002 um, spine 27.2 um (`make check-floorplan-top`) | place-3 |
+| withdrawn cells | none at either level | none in either netlist, placed database or the routed partition | `make audit`, route-1 |
+| SLVT share | at most 35% | partition 0.3% routed, top 0.2% placed | `make audit`, route-1 and place-3 |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-1 |
+| partition clock tree | SRAM clock pins on the register tree | mean insertion 296.9 ps at SS, skew 74.4 ps, 28.3 ps at the port registers | `scripts/clock_report.sh`, route-1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 9b9e588 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/mutants-2.rst |
 
 The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
 8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
@@ -69,11 +74,31 @@ Debian's `rumur`.
 | command | does |
 |---|---|
 | `make ci` | the checks of every landing (the test command of `.ci/run`) |
-| `make wge_partition-place` | the partition from RTL through placement |
-| `make wge_top-place` | the top from RTL through placement |
+| `make signoff` | both levels to GDS and views, `signoff run` at each level, and the project's own checks (`scripts/signoff.sh`) |
+| `make wge_partition-views` | the partition from RTL to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make wge_top-views` | the same for the top, which reads the partition's views |
+| `make LEVEL-STAGE` | one stage and those before it: synth, floorplan, pdn, taps, scan, place, cts, groute, droute, eco, final |
+| `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets of a level's database (`CHECK_STAGE=11_final` for the routed one) |
+| `python3 scripts/scan_shift.py LEVEL` | a pattern through every scan chain of the level's netlist, in Verilator |
+| `bash tests/fourstate/run.sh` | four-state Icarus run of the top through reset (`--elaborated` on Yosys's elaboration) |
+| `bash scripts/flat_timing.sh` | both levels' netlists timed flat with each copy's SPEF, by mode and corner |
+| `bash scripts/clock_report.sh LEVEL` | insertion delay and skew per clock, at the port registers and SRAM pins |
+| `bash scripts/netlist_throughput.sh` | the workload bench on the top's netlist with the partitions as RTL |
 | `make model` | the Murphi runs of the steal protocol (about 6 minutes, outside CI) |
 | `make unit` | unit benches of the lane, the FP32 adder and the wrappers |
 | `make cases-check` | regenerates the test cases and compares them with the committed ones |
 | `make audit` | the cell audit of every netlist and database built |
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. Each stage keeps a key
+of its inputs' content and reruns only when that key changes.
+
+## Known misses of the project's own checks
+
+- The four-state run does not run on the RTL itself: Icarus 13 rejects its named struct
+  patterns and its variable indexes into multi-dimensional packed arrays. It passes on
+  Yosys's elaboration of the same RTL (`--elaborated`), which CI runs. A rewrite of those
+  constructs, proved equivalent module by module, is the first change after freeze.
+- With random or all-ones start values, an assertion in `wge_row_control.sv` fires before
+  reset has acted, which the sign-off command's gate simulation counts as a failure.
+- Flat timing, the top's clock report, scan shift and throughput on the routed top have not
+  run, since the top has no routed database yet.
