@@ -101,7 +101,14 @@ insertion delay put 1,946 delay buffers into the register tree: the top's regist
 clocked 1,735 to 1,885 ps after the root, the partitions' pins at 715 ps. Before repair the
 setup slack was -720 ps and the hold slack -628 ps, so the run was stopped.
 
-Next: a tree that does not balance the gated write-back branches by delay buffers (the top
+A second try from the same placement, with ``-no_insertion_delay`` and three threads, gave
+no delay buffers but the opposite spread: the partitions' clock pins at 1,535 ps and the
+top's registers at 212 to 455 ps (setup -1,263 ps, hold -885 ps before repair). So the
+partitions' pins are reached late by the tree itself, before any balancing; the cause (long
+wires into the partition pins around the blocks, or the pin load in the views) is not yet
+found.
+
+Next: find why the partition pins come so late, then a tree that does not balance the gated write-back branches by delay buffers (the top
 has about 100 clock gates), or one built with -no_insertion_delay and useful skew at the
 partition pins; and chains that leave each partition into the top's own flops, so that no
 chain segment runs from a partition pin to the west edge.

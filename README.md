@@ -98,7 +98,8 @@ of its inputs' content and reruns only when that key changes.
   patterns and its variable indexes into multi-dimensional packed arrays. It passes on
   Yosys's elaboration of the same RTL (`--elaborated`), which CI runs. A rewrite of those
   constructs, proved equivalent module by module, is the first change after freeze.
-- With random or all-ones start values, an assertion in `wge_row_control.sv` fires before
-  reset has acted, which the sign-off command's gate simulation counts as a failure.
+- With random start values, an assertion in `wge_row_control.sv` fires before reset has
+  acted in the project's own Verilator runs of the netlist. The sign-off command's gate
+  simulation of the partition passed all 20 of its runs (route-1).
 - Flat timing, the top's clock report, scan shift and throughput on the routed top have not
   run, since the top has no routed database yet.
