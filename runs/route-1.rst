@@ -75,8 +75,19 @@ RTL of commit 7d590dd. The figures and items that failed:
    * - structure
      - 11 unread inputs not listed (the reserved and last bits of the column word, and the
        upper chunk bits of a returned sum); listed with their reasons after the run, not rerun
-   * - routing, grid, lvs, placement, parasitics, corners, power, ir
-     - pass (IR with ideal supplies over the 20 M6 pin shapes of each rail)
+   * - drc, lvs, routing, grid, placement, macros, parasitics, corners
+     - pass (LVS traces the GDS's metal to the cells' pins; the kit has no LVS deck)
+   * - power, ir
+     - pass, 46.7 mW on the workload; IR with ideal supplies over the 20 M6 pin shapes of
+       each rail
+   * - bench, gatesim, coverage, mutants, equiv, rtl
+     - pass; gatesim 20 of 20 runs on both netlists; mutants pass with five survivors in the
+       partition's own draw (wge_row_control.sv:228, wge_clock_gate.sv:9 test enable,
+       wge_run_decoder.sv:102, wge_psum_bank.sv:117, wge_lane_array.sv:38), not yet read
+   * - clocks, sdc, constrained, exceptions, crossings
+     - pass
+
+In all, 24 checks pass and three fail (``SIGNOFF FAIL``, 39 minutes at six cores).
 
 The ECO stage now repairs slew on the extracted wires, which the run above did not have.
 
