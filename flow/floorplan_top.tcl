@@ -163,6 +163,25 @@ foreach index [lsort -integer [dict keys $partitions]] {
 # Rows only in the spine: none in the channels or within the halo of a partition
 cut_rows -halo_width_x $channel -halo_width_y $halo -row_min_width $::env(MIN_ROW_WIDTH)
 
+# Fixes a cell on the site of the spine's rows nearest to a point
+proc fix_on_row {inst x y} {
+    set nearest ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $row
+            set nearest_distance $distance
+        }
+    }
+    set box [$nearest getBBox]
+    set site [[$nearest getSite] getWidth]
+    $inst setOrient [$nearest getOrient]
+    $inst setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
 # A partition pin that drives a top port straight (the last partition chain's scan_out) gets a
 # buffer beside it, fixed on the nearest site of the spine's rows. Electrical repair leaves a net
 # that a block's pin drives as it is, and this one crosses the die; the buffer's own net to the
@@ -180,21 +199,7 @@ foreach index [lsort -integer [dict keys $partitions]] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $buffer_net
         lassign [$iterm getAvgXY] found x y
-        set nearest ""
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {$x < [$box xMin] || $x > [$box xMax]} continue
-            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $row
-                set nearest_distance $distance
-            }
-        }
-        set box [$nearest getBBox]
-        set site [[$nearest getSite] getWidth]
-        $buffer setOrient [$nearest getOrient]
-        $buffer setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
-        $buffer setPlacementStatus FIRM
+        fix_on_row $buffer $x $y
         incr buffered
     }
 }
@@ -267,21 +272,7 @@ foreach name $port_nets {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {[$box xMin] < [dbu [expr {$die_width / 2}]] ? [$box xMax] + [dbu [expr {5 + 2 * $fixed}]] : [$box xMin] - [dbu [expr {5 + 2 * $fixed}]]}]
-    set nearest ""
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {$x < [$row_box xMin] || $x > [$row_box xMax]} continue
-        set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $row
-            set nearest_distance $distance
-        }
-    }
-    set row_box [$nearest getBBox]
-    set site [[$nearest getSite] getWidth]
-    $driver setOrient [$nearest getOrient]
-    $driver setLocation [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}] [$row_box yMin]
-    $driver setPlacementStatus FIRM
+    fix_on_row $driver $x $y
     incr fixed
 }
 puts "floorplan: $fixed port buffers fixed beside their pins"
