@@ -209,6 +209,21 @@ puts "floorplan: $buffered partition pins that drive a top port buffered"
 # ends on a port alone was left unrepaired, since the port carries no slew limit of its own.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# The clock inputs keep no such buffer: behind one, placement's repair took the clock net for a
+# signal and strung 35 buffers along it (g_partition[3].u_partition/clk_core at 493 ps before the
+# tree at FF), and the tree was then built below that chain.
+set clock_buffers {}
+foreach name {clk_core clk_apb} {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend clock_buffers [[$iterm getInst] getName] }
+    }
+}
+if {[llength $clock_buffers] != 2} {
+    puts "FLOW-ERROR: the clock inputs have [llength $clock_buffers] buffers, not one each"
+    exit 1
+}
+remove_buffers {*}$clock_buffers
+
 # Channel widths as placed
 foreach row {{0 1 2 3} {4 5 6 7}} {
     set widths {}

@@ -115,11 +115,15 @@ setup slack was -720 ps and the hold slack -628 ps, so the run was stopped.
 A second try from the same placement, with ``-no_insertion_delay`` and three threads, gave
 no delay buffers but the opposite spread: the partitions' clock pins at 1,535 ps and the
 top's registers at 212 to 455 ps (setup -1,263 ps, hold -885 ps before repair). So the
-partitions' pins are reached late by the tree itself, before any balancing; the cause (long
-wires into the partition pins around the blocks, or the pin load in the views) is not yet
-found.
+partitions' pins are reached late before any balancing.
 
-Next: find why the partition pins come so late, then a tree that does not balance the gated write-back branches by delay buffers (the top
+The path to a partition's clock pin shows why: at FF, clk_core passes the input buffer that
+buffer_ports had put on every input, then 35 buffers (load_slew13312 to wire13270) that
+placement's electrical repair strung along the net as if it were a signal, and reaches
+g_partition[3].u_partition/clk_core at 493 ps; the tree is built below that chain. The clock
+inputs now keep no port buffer (commit after 8996dc4).
+
+Next: a tree that does not balance the gated write-back branches by delay buffers (the top
 has about 100 clock gates), or one built with -no_insertion_delay and useful skew at the
 partition pins; and chains that leave each partition into the top's own flops, so that no
 chain segment runs from a partition pin to the west edge.
