@@ -97,3 +97,14 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - n/a
      - route-1.rst
+   * - route-1, second tree
+     - top
+     - f2dfd7a
+     - the clock tree, repair stuck at -226.8 ps on the write-back output clock gate
+     - -394.8 (after the tree, before repair)
+     - n/a
+     - -231.7
+     - n/a
+     - n/a
+     - n/a
+     - route-1.rst

@@ -121,7 +121,15 @@ The path to a partition's clock pin shows why: at FF, clk_core passes the input 
 buffer_ports had put on every input, then 35 buffers (load_slew13312 to wire13270) that
 placement's electrical repair strung along the net as if it were a signal, and reaches
 g_partition[3].u_partition/clk_core at 493 ps; the tree is built below that chain. The clock
-inputs now keep no port buffer (commit after 8996dc4).
+inputs now keep no port buffer (commit f2dfd7a).
+
+With that fix (commit f2dfd7a, six threads) the top placed at -105.0 ps again, and the tree
+with the blocks' insertion delay put 123 delay buffers in: the partitions' pins at about
+517 ps, the top's registers up to 1,041 ps. Before repair the setup slack was -394.8 ps and
+the hold slack -231.7 ps, a third of the first try's spread but still far from a tree that
+closes; the top's registers take about a nanosecond of insertion along the 896 um spine.
+Setup repair after the tree stalled at -226.8 ps after 210 passes, on the enable of the
+write-back's output clock gate (u_writeback.u_output_clock), and the run was stopped there.
 
 Next: a tree that does not balance the gated write-back branches by delay buffers (the top
 has about 100 clock gates), or one built with -no_insertion_delay and useful skew at the
