@@ -769,10 +769,10 @@ difference. Each case has in.hex (one beat a line, ``{in_last, in_data}``), exp.
        throughout, tile 2 with chunks 0, 7, 8 and 15 all-zero (dropped)
    * - specials
      - 1
-     - 1,044
-     - NaN, infinities, NaN and infinite partial sums under later passes, explicit zeros
-       against infinities, subnormals of both formats, largest magnitudes, cancellation,
-       rounding order
+     - 1,041
+     - NaN, infinities, a NaN and an infinite partial sum in one row of every partition so
+       that each adder sees both on its first operand, explicit zeros against infinities,
+       subnormals of both formats, largest magnitudes, cancellation, rounding order
    * - lopsided
      - 2
      - 1,861
@@ -786,6 +786,19 @@ difference. Each case has in.hex (one beat a line, ``{in_last, in_data}``), exp.
      - 1
      - 441
      - 10% density everywhere
+   * - rotating
+     - 2
+     - 1,527
+     - even chunks with one partition at 70% in all rows, a different one each time, odd
+       chunks all-zero (dropped)
+   * - dense
+     - 1
+     - 448
+     - chunk 0 with every row full and every mask bit set, the other chunks dropped
+   * - malformed
+     - 2
+     - 1,296
+     - tile 0 with a ten-word column and positions past 255, then a well-formed tile
 
 Each bench run compares every dW beat with exp.hex by tile and out_index, and checks that a
 tile has exactly 512 beats, that each row's blocks leave in order 0 to 7 and that out_last
@@ -802,10 +815,11 @@ marks the 512th. The runs are:
      - FIGURE tile_cycles, at most 10,000 at 8 lanes and 20,000 below (``+lanes=N`` gives
        the bench the lane count), TILE_CYCLES and exact counters; the activity for power
    * - steal
-     - skewed, lopsided
+     - skewed, small, lopsided, rotating
      - steals granted and refused (STEALS, REFUSALS nonzero), exact results, and no steal
-       with CTRL.steal_en cleared; then the two lopsided tiles, where several thieves hold
-       rows of one victim
+       with CTRL.steal_en cleared (on the small tile); then the two lopsided tiles, where
+       several thieves hold rows of one victim, and the two rotating tiles, whose victim
+       moves each chunk
    * - backtoback
      - backtoback
      - three tiles with no gap, the all-zero row sent as +0, an empty chunk-0 pass, dropped
@@ -821,14 +835,17 @@ marks the 512th. The runs are:
      - clustered
      - exact results and the tile's cycles, reported and not bounded
    * - apb
-     - small
+     - small, malformed
      - the register map, pslverr cases, counters read during bursts, COUNTER_CLEAR,
-       format_error on a moved and a missing in_last
+       format_error on a moved and a missing in_last, a CTRL write taking at least three
+       clk_apb cycles while the core runs; the malformed tile's beat count and out_last, then
+       the next tile exact
    * - resets (two seeds)
-     - small
+     - small, dense
      - each reset alone in mid-traffic at its minimum length, both together, a core reset at
        every clk_core offset of a CTRL write, an access in the first cycle after each reset,
-       and CTRL in effect after each reset
+       CTRL in effect after each reset, and two core resets in the dense tile that catch each
+       partition in a second-half pass
 
 Two more runs cover scan and reset. ``scripts/scan_shift.py`` shifts a pattern through every
 chain of a level's netlist, the partitions' netlists inside the top, and compares each
