@@ -26,9 +26,8 @@ if {![info exists ::scan_enable_free]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The partitions' timing views carry no slew limit on their output pins, so a long wire from a
-# partition pin to a top port (a chain's scan_out) was never buffered. The library's own limit is
-# set on the whole design, so that electrical repair sees every net.
+# The partitions' timing views and the ports carry no slew limit of their own. The library's
+# limit is set on the whole design, so that those pins are held to it too.
 set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -188,6 +188,7 @@ proc fix_on_row {inst x y} {
 # port is then repaired like any other.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffered 0
+set port_nets {}
 foreach index [lsort -integer [dict keys $partitions]] {
     set inst [dict get $partitions $index]
     foreach iterm [$inst getITerms] {
@@ -195,7 +196,10 @@ foreach index [lsort -integer [dict keys $partitions]] {
         if {![$iterm isOutputSignal] || $net eq "NULL" || ![llength [$net getBTerms]]} continue
         set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$buffered"]
         set buffer_net [odb::dbNet_create $block "port_buffer_net_$buffered"]
-        foreach bterm [$net getBTerms] { $bterm connect $buffer_net }
+        foreach bterm [$net getBTerms] {
+            lappend port_nets [$bterm getName]
+            $bterm connect $buffer_net
+        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $buffer_net
         lassign [$iterm getAvgXY] found x y
@@ -268,16 +272,6 @@ place_pins -hor_layers $::env(PIN_LAYER) -ver_layers M5 -min_distance 2 -min_dis
 # The port buffer of each port that a partition pin drives is fixed beside its pin. Placement
 # would leave it anywhere along its net, and repair does not split a net that ends on a port.
 set fixed 0
-set port_nets {}
-foreach inst [$block getInsts] {
-    if {![string match port_buffer_* [$inst getName]]} continue
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set output [[$load getInst] findITerm Y]
-        if {$output eq "NULL"} continue
-        foreach bterm [[$output getNet] getBTerms] { lappend port_nets [$bterm getName] }
-    }
-}
 foreach name $port_nets {
     set bterm [$block findBTerm $name]
     set driver ""

@@ -53,34 +53,18 @@ TMPDIR=/tmp yosys -q -l "$out/cells/yosys.log" -p "$script setattr -set init 1'1
 
 # Clock gates
 # read_liberty drops the clock gates, whose latch is an internal pin without a function, so each
-# gate of the views gets the behaviour of sim/models/ICGx1_ASAP7_75t_R.sv, which the RTL uses.
+# gate of the views gets the behaviour of sim/models/ICGx1_ASAP7_75t_R.sv, which the RTL uses,
+# from the scan shift run's template.
 gates=$(grep -ho 'cell *( *ICG[A-Za-z0-9_]* *)' $libraries | sed -E 's/cell *\( *([A-Za-z0-9_]+) *\)/\1/' | sort -u)
 [[ -n $gates ]] || fail "no clock gate in the views"
+template=scripts/scan_shift/icg_cell.sv
+[[ -f $template ]] || fail "missing $template"
 {
-    echo "// Clock gate models for the netlist bench, written by scripts/netlist_throughput.sh"
+    echo "// Clock gate models for the netlist bench, written by scripts/netlist_throughput.sh from $template"
     for gate in $gates; do
         grep -q "^module $gate\b" sim/models/*.sv && continue
-        cat <<EOF
-
-module $gate (
-    output logic GCLK,
-    input  logic ENA,
-    input  logic SE,
-    input  logic CLK
-);
-
-    logic enable_latched;
-
-    always_latch begin
-        if (!CLK) begin
-            enable_latched = ENA | SE;
-        end
-    end
-
-    assign GCLK = CLK & enable_latched;
-
-endmodule
-EOF
+        echo
+        sed "s/CELL_NAME/$gate/g" "$template"
     done
 } > "$out/cells/gates.v"
 
