@@ -31,7 +31,19 @@ module wge_top (
   // Tile-end events reach the counters through two registers, and tile starts through none.
   localparam int TILE_END_DELAY = 2;
 
-  logic             core_rst_n;
+  // Core reset copies, copy p for partition p
+  localparam int RESET_CORE_REGS   = 8;
+  localparam int RESET_COUNTERS    = 9;
+  localparam int RESET_INGEST      = 10;
+  localparam int RESET_LOAD_SENDER = 11;
+  localparam int RESET_BROADCAST   = 12;
+  localparam int RESET_SCHEDULER   = 13;
+  localparam int RESET_COLUMN_PATH = 14;
+  localparam int RESET_SUM_PATH    = 15;
+  localparam int RESET_WRITEBACK   = 16;
+  localparam int RESET_COPIES      = 17;
+
+  logic [RESET_COPIES-1:0] core_rst_n;
   logic             apb_rst_n;
   logic             core_up_apb;
 
@@ -122,7 +134,7 @@ module wge_top (
   logic [7:0][3:0]  partition_scan_out;
 
   // Resets
-  wge_reset u_reset (
+  wge_reset #(.CORE_COPIES(RESET_COPIES)) u_reset (
     .clk_core    (clk_core),
     .clk_apb     (clk_apb),
     .rst_core_n  (rst_core_n),
@@ -155,7 +167,7 @@ module wge_top (
 
   wge_core_regs #(.TILE_END_DELAY(TILE_END_DELAY)) u_core_regs (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_CORE_REGS]),
     .request_async      (request),
     .request_kind       (request_kind),
     .request_index      (request_index),
@@ -175,7 +187,7 @@ module wge_top (
 
   // Counter events from the centre and the east end
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[RESET_COUNTERS]) begin
       steal_count_west   <= 4'd0;
       refusal_count_west <= 4'd0;
       beat_sent          <= 2'd0;
@@ -191,7 +203,7 @@ module wge_top (
   // Stream ingest
   wge_ingest u_ingest (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_INGEST]),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -211,7 +223,7 @@ module wge_top (
 
   wge_load_sender u_load_sender (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RESET_LOAD_SENDER]),
     .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_data    (head_data),
@@ -229,7 +241,7 @@ module wge_top (
   // Gradient broadcast
   wge_broadcast u_broadcast (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RESET_BROADCAST]),
     .word_valid   (word_valid),
     .word_end     (word_end),
     .word_kind    (word_kind),
@@ -246,7 +258,7 @@ module wge_top (
   // Scheduler
   wge_scheduler u_scheduler (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_SCHEDULER]),
     .steal_en      (steal_en),
     .sc_work       (sc_work),
     .sc_done       (sc_done),
@@ -261,7 +273,7 @@ module wge_top (
   // Steal crossbar
   wge_column_path u_column_path (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_COLUMN_PATH]),
     .xo_col_valid  (xo_col_valid),
     .xo_col_none   (xo_col_none),
     .xo_col_thief  (xo_col_thief),
@@ -283,7 +295,7 @@ module wge_top (
 
   wge_sum_path u_sum_path (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_SUM_PATH]),
     .scan_en       (scan_en),
     .xo_sum_valid  (xo_sum_valid),
     .xo_sum_victim (xo_sum_victim),
@@ -302,7 +314,7 @@ module wge_top (
   // dW write-back
   wge_writeback u_writeback (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RESET_WRITEBACK]),
     .scan_en      (scan_en),
     .xo_wb_valid  (xo_wb_valid),
     .xo_wb_row    (xo_wb_row),
@@ -324,7 +336,7 @@ module wge_top (
 
     wge_partition u_partition (
       .clk_core      (clk_core),
-      .rst_core_n    (core_rst_n),
+      .rst_core_n    (core_rst_n[p]),
       .scan_en       (scan_en),
       .scan_in       (partition_scan_in[p]),
       .scan_out      (partition_scan_out[p]),

@@ -40,7 +40,6 @@ module wge_writeback (
   logic [7:0]       write_slot;
   logic [7:0]       read_slot;
   logic [7:0][1:0][3:0] quarter_clock;
-  logic             output_clock;
 
   logic [7:0]       request;
   logic [7:0]       ahead;
@@ -246,17 +245,14 @@ module wge_writeback (
     end
   end
 
-  wge_clock_gate u_output_clock_gate (
-    .clk         (clk),
-    .enable      (move | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    out_data  <= beat_data;
-    out_index <= {head_partition, beat_tag};
-    out_last  <= head_last;
+  // The output register loads on a plain enable rather than through a clock gate, because
+  // out_ready arrives too late for a gate's enable.
+  always_ff @(posedge clk) begin
+    if (move || !rst_n) begin
+      out_data  <= beat_data;
+      out_index <= {head_partition, beat_tag};
+      out_last  <= head_last;
+    end
   end
 
   always_ff @(posedge clk) begin
