@@ -532,9 +532,9 @@ Clocks and resets
 
 The library has no flop with an asynchronous set or reset, so every register is reset
 synchronously. Each raw reset enters a two-flop synchronizer in the top, and the core reset
-reaches the partitions through two pipeline registers. The local reset is ORed into every
-functional clock gate enable, so a reset reaches flops behind a closed gate. Data flops with
-no reset are qualified by valid bits that have one. The reset lengths, the port behaviour
+reaches the partitions and the top's units through two pipeline registers. The local reset
+is ORed into every functional clock gate enable, so a reset reaches flops behind a closed
+gate. Data flops with no reset are qualified by valid bits that have one. The reset lengths, the port behaviour
 while a reset is held and the recovery after it are given in *Oronoco-WGE interface*,
 section Resets. The lengths are derived as follows.
 
@@ -652,12 +652,26 @@ script shifts a lower-row partition by up to two M6 pitches (0.128 um) where nee
 Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
-clk_core and clk_apb enter at the west edge. Each partition builds its own clk_core tree,
-and the top balances its tree to the partitions' clock pins using each partition's insertion
-delay, because every path between a partition and the top starts or ends on a partition port
-register. clk_apb drives only the APB block at the west end. The core reset pipeline has its
-first register at the west end and its second at the centre of the spine, from where it
-fans out to the eight partitions.
+clk_core and clk_apb enter at the west edge. Each partition builds its own clk_core tree, and
+its registers see the clock a mean of about 257 ps (SS) after its clock pin. Every path
+between a partition and the top starts or ends on a partition port register, so the top
+places its own registers at that same mean arrival.
+
+The top's tree builder never sees the partitions' clock pins. They hang on a trunk of their
+own, built by the clock tree script from the pin positions. BUFx12 repeaters at most 120 um
+apart run along the spine from the clk_core pin to the middle of the eight partition pins.
+From there the trunk splits in halves, east and west, then again within each half, and ends
+in one buffer beside each pin. The partitions stand symmetric about that middle, so every pin
+sees the same wire and the same cells, about 535 ps at SS with placement parasitics. The
+top's own registers and clock gates get an ordinary tree from the same pin. The script then
+compares the mean arrival at the top's registers with the trunk's arrival plus the partition's
+mean insertion, which the partition's slow Liberty view comes with, and adds LVT buffers at
+the root of the earlier side until the two agree within 5 ps.
+
+clk_apb drives only the APB block at the west end. The core reset pipeline has its first
+register at the west end. Its second stage has a flop of its own for each partition and each
+top unit, so that no one flop drives every reset and clock gate enable across the die.
+Synthesis keeps these copies apart.
 
 Power
 ~~~~~

@@ -47,17 +47,25 @@ foreach bterm [$block getBTerms] {
 }
 set strip [expr {$pin_top + 2 * $pin_spacing}]
 set pin_rects [list [list 0 [format %.3f $strip] $width $height]]
+
+# Between the pins the strip is closed by minimum-width bars on the pin layer's tracks. One wide
+# obstruction there would claim the wide-metal spacing (72 nm on M5) from the pin beside it, and
+# the top's router then found no access to the clock pin, which has a wide gap on its west.
+set pitch [expr {[$pin_layer getPitch] / double($dbu)}]
+set bar [expr {[$pin_layer getWidth] / double($dbu)}]
+proc close_gap {low high} {
+    global pin_rects pitch bar strip
+    for {set track [expr {ceil($low / $pitch) * $pitch}]} {$track + $bar <= $high + 1e-6} {set track [expr {$track + $pitch}]} {
+        lappend pin_rects [list [format %.3f $track] 0 [format %.3f [expr {$track + $bar}]] [format %.3f $strip]]
+    }
+}
 set x 0.0
 foreach span [lsort -real -index 0 $pin_spans] {
     lassign $span low high
-    if {$low - $pin_spacing > $x} {
-        lappend pin_rects [list [format %.3f $x] 0 [format %.3f [expr {$low - $pin_spacing}]] [format %.3f $strip]]
-    }
+    close_gap $x [expr {$low - $pin_spacing}]
     set x [expr {$high + $pin_spacing}]
 }
-if {$x < $width} {
-    lappend pin_rects [list [format %.3f $x] 0 $width [format %.3f $strip]]
-}
+close_gap $x $width
 
 # Reserved layer: the level's obstructions mark the reserved tracks. The supply straps are pins of
 # their own and stay out of the obstruction.

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || [string match wge_partition [$master getName]]} continue
+    if {![$master isBlock] || [$master getName] ni $::env(MACROS)} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
@@ -21,13 +21,35 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
+# A hardened block's clock pin leads into a tree of its own, about 300 ps deep, which the builder
+# would balance by delaying every register of this level. The block pins leave the clock net too,
+# and get a trunk after the tree.
+set block_clocks {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL"} continue
+        set net [$port getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
+            lappend block_clocks [list $port $iterm [$inst getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $block_clocks] hardened block clock pins taken off the tree"
+
 # Clock wires on M5 and above: the platform's default clock RC is several times M5's.
 set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 set_dont_use $::env(FLOW_DONT_USE)
 # The dummy loads that balance the tree are CKINVDC cells, which the kit has no layout for.
 # CTS_MACRO_INSERTION 0 leaves a hardened block's internal insertion delay out of the balance.
 set insertion [expr {$::env(CTS_MACRO_INSERTION) ? {} : {-no_insertion_delay}}]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion \
+# Balancing by levels keeps the registers behind a clock gate near the depth of the others.
+set levels [expr {$::env(CTS_BALANCE_LEVELS) ? {-balance_levels} : {}}]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion {*}$levels \
     -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
@@ -121,6 +143,96 @@ foreach entry $macro_clocks {
     puts [format "cts: %s/clk on %s, beside leaf %s (%.1f um away)" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
     incr count
 }
+
+# Block trunk: from the clock port, repeaters at most TRUNK_SEGMENT apart to the middle of the
+# block pins, then split in halves across the wider side, down to one buffer at each pin. The
+# layout is symmetric about the middle, so every pin sees the same wire and the same cells.
+set trunk_count 0
+if {[llength $block_clocks]} {
+    set segment [expr {int($::env(TRUNK_SEGMENT) * 1000)}]
+    set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+}
+proc trunk_buffer {input x y} {
+    global block trunk_master trunk_count
+    set buffer [odb::dbInst_create $block $trunk_master "clkbuf_trunk_$trunk_count"]
+    set net [odb::dbNet_create $block "clknet_trunk_$trunk_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set half_width [expr {[$trunk_master getWidth] / 2}]
+    $buffer setLocation [expr {int($x) - $half_width}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr trunk_count
+    return $net
+}
+
+# Repeaters from one point to another, along x first
+proc trunk_wire {input from to} {
+    global segment
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil(double($length) / $segment)))}]
+    set net $input
+    for {set step 1} {$step <= $steps} {incr step} {
+        set along [expr {double($length) * $step / $steps}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+        }
+        set net [trunk_buffer $net $x $y]
+    }
+    return $net
+}
+
+# The pins' own points sit on the block edges; the buffer at a pin stands just outside its block.
+proc trunk_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 1000}]
+    } else {
+        set y [expr {[$box yMax] + 1000}]
+    }
+    return [list $x $y]
+}
+
+proc trunk_branch {pins input from} {
+    set points [lmap iterm $pins { trunk_point $iterm }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set xmin [tcl::mathfunc::min {*}$xs]
+    set xmax [tcl::mathfunc::max {*}$xs]
+    set ymin [tcl::mathfunc::min {*}$ys]
+    set ymax [tcl::mathfunc::max {*}$ys]
+    set middle [list [expr {($xmin + $xmax) / 2}] [expr {($ymin + $ymax) / 2}]]
+    set net [trunk_wire $input $from $middle]
+    if {[llength $pins] == 1} {
+        [lindex $pins 0] connect $net
+        return
+    }
+    set axis [expr {$xmax - $xmin >= $ymax - $ymin ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+    set half [expr {[llength $pins] / 2}]
+    trunk_branch [lmap index [lrange $order 0 $half-1] { lindex $pins $index }] $net $middle
+    trunk_branch [lmap index [lrange $order $half end] { lindex $pins $index }] $net $middle
+}
+
+set trunk_roots {}
+foreach port [lsort -unique [lmap entry $block_clocks { lindex $entry 0 }]] {
+    set pins [lmap entry $block_clocks { if {[lindex $entry 0] ne $port} continue; lindex $entry 1 }]
+    lassign [$port getFirstPinLocation] found x y
+    set die [$block getDieArea]
+    set x [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
+    set root_net [trunk_buffer [$port getNet] $x $y]
+    lappend trunk_roots [list $port [$block findInst "clkbuf_trunk_[expr {$trunk_count - 1}]"] [list $x $y]]
+    trunk_branch $pins $root_net [list $x $y]
+    puts "cts: trunk from [$port getName] to [llength $pins] block clock pins"
+}
+puts "cts: $trunk_count trunk buffers"
 check_supplies
 
 # Legalize the tree, then time with propagated clocks. Port budgets now follow the mean arrival
@@ -129,6 +241,103 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# The block's registers see the trunk's arrival at its pin plus the block's own mean insertion,
+# from its view. The side that is early gets pad buffers at its root, next to the port, until the
+# mean arrivals of this level's registers and of the block's registers agree.
+proc side_arrivals {corner} {
+    global block_clocks
+    set registers {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins { lappend registers [dict get $corners $corner] }
+    }
+    set pins {}
+    foreach entry $block_clocks {
+        set net [[lindex $entry 1] getNet]
+        set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            lappend pins [dict get $corners $corner]
+        }
+    }
+    list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+}
+
+set pad_count 0
+proc pad {loads input count location} {
+    global block pad_master pad_count
+    lassign $location x y
+    set net $input
+    set created {}
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $pad_master "clkbuf_pad_$pad_count"]
+        set output [odb::dbNet_create $block "clknet_pad_$pad_count"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+        lappend created $buffer
+        incr pad_count
+    }
+    foreach iterm $loads { $iterm connect $net }
+    return $created
+}
+
+if {[llength $trunk_roots]} {
+    set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+    set stream [open $::env(BLOCK_CLOCK)]
+    lassign [read $stream] block_clock block_corner block_mean
+    close $stream
+    if {[llength $trunk_roots] > 1} {
+        puts "FLOW-ERROR: block clock pins on [llength $trunk_roots] clocks; the balance handles one"
+        exit 1
+    }
+    lassign [lindex $trunk_roots 0] port root location
+    set trunk_head $root
+    set per_pad 0
+    for {set round 0} {1} {incr round} {
+        lassign [side_arrivals $block_corner] registers pins
+        set gap [expr {$registers - ($pins + $block_mean)}]
+        puts [format "cts: %s, registers at %.1f ps, block pins at %.1f ps and their registers at %.1f ps, gap %.1f ps" \
+            $block_corner [expr {$registers * 1e12}] [expr {$pins * 1e12}] [expr {($pins + $block_mean) * 1e12}] [expr {$gap * 1e12}]]
+        # One pad's delay, from the side that the last round padded. The first pad also takes
+        # load off the port's net, which speeds up both sides, so its round is not counted.
+        if {$round > 1} {
+            set moved [expr {$padded eq "blocks" ? $pins - $pins_before : $registers - $registers_before}]
+            set per_pad [expr {abs($moved) / $count}]
+            if {$per_pad < 1e-12} {
+                puts "FLOW-ERROR: pad buffers moved the clock arrival by nothing"
+                exit 1
+            }
+        }
+        if {abs($gap) < $::env(CTS_BALANCE_TOLERANCE) * 1e-12 || ($round > 1 && abs($gap) < $per_pad / 2)} break
+        if {$round == 8} {
+            puts "FLOW-ERROR: the clock sides are still [format %.1f [expr {$gap * 1e12}]] ps apart after $round rounds of pads"
+            exit 1
+        }
+        set count [expr {$round < 2 ? 1 : max(1, int(round(abs($gap) / $per_pad)))}]
+        # Block pads go just ahead of the trunk's root; register pads between the port and
+        # everything on its net but the head of the trunk.
+        set port_net [$port getNet]
+        if {$gap > 0} {
+            set padded blocks
+            set net [[$root findITerm A] getNet]
+            set created [pad [list [$root findITerm A]] $net $count $location]
+            if {$net eq $port_net} { set trunk_head [lindex $created 0] }
+        } else {
+            set padded registers
+            pad [lmap iterm [$port_net getITerms] { if {[$iterm getInst] eq $trunk_head} continue; set iterm }] $port_net $count $location
+        }
+        set pins_before $pins
+        set registers_before $registers
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "cts: $pad_count pad buffers"
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+}
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -136,7 +345,8 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Setup first, then hold with margin
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
+set iterations [expr {$::env(SETUP_REPAIR_ITERATIONS) eq "" ? {} : [list -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]}]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) {*}$iterations -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 detailed_placement
 check_placement -verbose

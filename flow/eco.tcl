@@ -53,11 +53,53 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "eco: $buffered inputs buffered at their registers for hold"
 
+# A port whose net also reaches logic gets a buffer of its own beside the pin. The last flop of a
+# scan chain drives its functional loads and scan_out together, and some inputs go straight into a gate.
+proc port_is_plain {bterm net} {
+    set pins [$net getITerms]
+    set masters [lmap iterm $pins { [[$iterm getInst] getMaster] getName }]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach master $masters {
+            if {![regexp {^(BUF|INV|HB|SDF|DFF)} $master]} { return 0 }
+        }
+        return 1
+    }
+    foreach iterm $pins master $masters {
+        if {![$iterm isOutputSignal]} continue
+        if {[regexp {^(BUF|INV|HB)} $master]} { return 1 }
+        return [expr {[regexp {^(SDF|DFF)} $master] && [llength $pins] == 1}]
+    }
+    return 1
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [port_is_plain $bterm $net]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] eco_port_$port_buffers]
+    set port_net [odb::dbNet_create $block eco_port_net_$port_buffers]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] { $iterm connect $port_net }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$bterm getName] gets its own buffer [$buffer getName]"
+    incr port_buffers
+}
+puts "eco: $port_buffers ports buffered"
+
 # Slew and capacitance on the extracted wires: the routed estimates left 52 pins of the partition
 # over the library's 320 ps
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
+set iterations [expr {$::env(SETUP_REPAIR_ITERATIONS) eq "" ? {} : [list -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) {*}$iterations -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 set locked {}
 foreach inst [$block getInsts] {
@@ -98,9 +140,60 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $changed_cells] cells new, moved or resized; $rerouted nets lose their wires"
+
+# A new cell can take the access point of a pin next to it on a net that kept its wires, and the
+# router then stops (DRT-1231, u_decoder.read_word[1]_reg/SE in the partition). The nets of every
+# cell within a ring around a changed cell lose their wires too, and a wider ring on a second try.
+set bin_size 10000
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+}
+proc clear_ring {ring} {
+    global block bins bin_size changed_cells
+    set cleared 0
+    set seen {}
+    dict for {name flag} $changed_cells {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $ring}]
+        set y0 [expr {[$box yMin] - $ring}]
+        set x1 [expr {[$box xMax] + $ring}]
+        set y1 [expr {[$box yMax] + $ring}]
+        for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+                if {![dict exists $bins [list $bx $by]]} continue
+                foreach inst [dict get $bins [list $bx $by]] {
+                    set other [$inst getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} continue
+                        dict set seen [$net getName] 1
+                        if {[$net getWire] ne "NULL"} {
+                            odb::dbWire_destroy [$net getWire]
+                            incr cleared
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: $cleared more nets lose their wires within [expr {$ring / 1000.0}] um of a changed cell"
+}
+clear_ring 1000
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-detailed_route -output_drc $build/reports/10_eco_drc.rpt \
-    -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
+set attempt 0
+while {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]} {
+    incr attempt
+    if {$attempt > 1 || ![string match *DRT-1231* $error]} {
+        puts "FLOW-ERROR: detailed routing of the ECO stopped: $error"
+        exit 1
+    }
+    global_route -start_incremental
+    clear_ring 5000
+    global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+}
 check_supplies
 if {![design_is_routed]} {
     puts "FLOW-ERROR: the design has unrouted nets after the ECO"

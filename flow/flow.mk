@@ -54,10 +54,11 @@ STAGE_SETTINGS.pdn := RESERVED_EVERY MACROS
 STAGE_SETTINGS.taps := TAP_CELL TAP_DISTANCE MACRO_HALO MIN_ROW_WIDTH MACROS
 STAGE_SETTINGS.scan := MACROS
 STAGE_SETTINGS.place := PLACE_DENSITY MAX_FANOUT SETUP_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_ORDER SCAN_ENDS SCAN_NOT_LAST MACROS BLOCK_LIBS
-STAGE_SETTINGS.cts := CLOCK_LAYER CTS_MACRO_INSERTION CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION MACROS BLOCK_LIBS
-STAGE_SETTINGS.groute := CLOCK_LAYER ROUTE_ADJUST MAX_FANOUT SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION MACROS BLOCK_LIBS
+STAGE_SETTINGS.cts := CLOCK_LAYER BLOCK_CLOCK CTS_MACRO_INSERTION CTS_BALANCE_LEVELS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+	TRUNK_BUFFER TRUNK_SEGMENT CTS_PAD_BUFFER CTS_BALANCE_TOLERANCE SETUP_MARGIN HOLD_MARGIN SETUP_REPAIR_ITERATIONS MAX_UTILIZATION MACROS BLOCK_LIBS
+STAGE_SETTINGS.groute := CLOCK_LAYER ROUTE_ADJUST MAX_FANOUT SETUP_MARGIN HOLD_MARGIN SETUP_REPAIR_ITERATIONS MAX_UTILIZATION MACROS BLOCK_LIBS
 STAGE_SETTINGS.droute := DROUTE_ITERATIONS MACROS BLOCK_LIBS
-STAGE_SETTINGS.eco := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER MAX_FANOUT MAX_UTILIZATION DROUTE_ITERATIONS MACROS BLOCK_LIBS
+STAGE_SETTINGS.eco := ECO_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER PORT_BUFFER MAX_FANOUT SETUP_REPAIR_ITERATIONS MAX_UTILIZATION DROUTE_ITERATIONS MACROS BLOCK_LIBS
 STAGE_SETTINGS.final := FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS MACROS BLOCK_LIBS
 
 block_libs = $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry))))
@@ -93,7 +94,7 @@ $(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
 $(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
 $(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
 $(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
-$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
 $(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1)))
 $(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl $($(1).SDC) $(call block_libs,$(1)))
@@ -162,6 +163,10 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_B
 	@env $$(call flow_env,$(1),place) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW_DB=$$< VIEW_SPEF=$(FLOW_BUILD)/$(1)/views/$(1).spef VIEW=$$@ \
 		$(OPENROAD) flow/timing_model.tcl > $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log; exit 1; }
 	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log
+	@test -s $$@
+
+# The mean clock arrival at the level's registers, written beside the Liberty view
+$(FLOW_BUILD)/$(1)/views/$(1)_$(2).clock: $(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib
 	@test -s $$@
 endef
 

@@ -21,3 +21,14 @@ report_parasitic_annotation
 
 file mkdir [file dirname $::env(VIEW)]
 write_timing_model -library_name $name -cell_name $level $::env(VIEW)
+
+# Mean clock arrival at the level's registers, for the tree of the level above to balance against
+lassign [::clock_arrival::measure clk_core] clock pins means
+if {![dict exists $means $corner]} {
+    puts "FLOW-ERROR: no clock arrival at the registers of $level at $corner"
+    exit 1
+}
+set stream [open [file rootname $::env(VIEW)].clock w]
+puts $stream [format "%s %s %.6e" $clock $corner [dict get $means $corner]]
+close $stream
+puts [format "view: mean arrival of %s at %d registers %.1f ps" $clock [dict size $pins] [expr {[dict get $means $corner] * 1e12}]]

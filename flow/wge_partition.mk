@@ -49,6 +49,7 @@ wge_partition.MAX_UTILIZATION := 70
 # Clock tree: LVT buffers, wires estimated on M5
 wge_partition.CLOCK_LAYER := M5
 wge_partition.CTS_MACRO_INSERTION := 1
+wge_partition.CTS_BALANCE_LEVELS := 0
 wge_partition.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_partition.CTS_CLUSTER_SIZE := 20
 wge_partition.CTS_CLUSTER_DIAMETER := 50
@@ -59,6 +60,11 @@ wge_partition.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # Routing: capacity held back on each layer for the detailed router's pin access
 wge_partition.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1
 wge_partition.DROUTE_ITERATIONS := 64
+
+# ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
+# extraction reads worse than the flow's, and the buffer that a port meeting logic gets
+wge_partition.ECO_SETUP_MARGIN := 10
+wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_partition.FINAL_SOURCE := 10_eco

@@ -46,10 +46,21 @@ wge_top.MAX_FANOUT := 64
 wge_top.SETUP_MARGIN := 0
 # Timing repair counts the partitions into the core's utilization, which they fill to 89%
 wge_top.MAX_UTILIZATION := 96
+# Setup repair stops after this many iterations, about 3 s each at the top, so that a miss that
+# repair cannot mend leaves the stage within ten minutes.
+wge_top.SETUP_REPAIR_ITERATIONS := 150
 
 # Clock tree: LVT buffers, wires estimated on M5
 wge_top.CLOCK_LAYER := M5
 wge_top.CTS_MACRO_INSERTION := 1
+wge_top.CTS_BALANCE_LEVELS := 1
+# Partition trunk: BUFx12 repeaters at most 120 um apart along the spine; LVT pads balance the
+# partitions' registers against the top's own within 5 ps at SS
+wge_top.BLOCK_CLOCK := $(FLOW_BUILD)/wge_partition/views/wge_partition_slow.clock
+wge_top.TRUNK_BUFFER := BUFx12_ASAP7_75t_L
+wge_top.TRUNK_SEGMENT := 120
+wge_top.CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
+wge_top.CTS_BALANCE_TOLERANCE := 5
 wge_top.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_top.CTS_CLUSTER_SIZE := 20
 wge_top.CTS_CLUSTER_DIAMETER := 50
@@ -60,6 +71,11 @@ wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # Routing: capacity held back on each layer for the detailed router's pin access
 wge_top.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.15 M7:0.15
 wge_top.DROUTE_ITERATIONS := 64
+
+# ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
+# extraction reads worse than the flow's, and the buffer that a port meeting logic gets
+wge_top.ECO_SETUP_MARGIN := 10
+wge_top.PORT_BUFFER := BUFx4_ASAP7_75t_L
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_top.FINAL_SOURCE := 10_eco
