@@ -879,11 +879,15 @@ computation from dense operands and checks the stream error cases.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit a3bba6e, whose ``rtl/`` is unchanged in every later commit
-of this landing. After freeze an RTL change needs a reason from a report, a review or a
-failing test. Two are known and not yet made: the Icarus rewrite of the constructs named
-under *Verification*, and a reset guard on the assertion in ``wge_row_control.sv`` that fires
-from random start values before reset.
+The RTL was frozen as of commit a3bba6e. After freeze an RTL change needs a reason from a
+report, a review or a failing test. One has been made, in the top only (commit 454ca76): the
+last core reset stage is one flop per partition and top unit, and the write-back output
+register loads on an enable instead of behind a clock gate. Its reason is the top's setup
+misses on clock gate enables after the clock tree, given in the runs record of route-2. Two
+more are known and not yet made: the Icarus rewrite of the constructs named under
+*Verification*, and a reset guard on the assertion in ``wge_row_control.sv`` that fires from
+random start values before reset. The partition's RTL is unchanged since a3bba6e, so the
+outlines below stand.
 
 The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage):
 

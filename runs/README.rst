@@ -108,3 +108,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - n/a
      - route-1.rst
+   * - route-2
+     - partition
+     - 6a21ce2 (ECO from the route-1 detailed route)
+     - ECO, fill, GDS and views; sign-off's timing checks only
+     - +9.1
+     - 0
+     - +7.2
+     - 0
+     - 0 markers
+     - n/a
+     - route-2.rst
+   * - route-2
+     - top
+     - 6a21ce2, RTL 454ca76
+     - the clock tree with the partition trunk; global routing running at the time of record
+     - -283.1 (after the tree and repair)
+     - -93,627
+     - +7.8
+     - n/a
+     - n/a
+     - 90% of the core with the partitions
+     - route-2.rst

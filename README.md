@@ -14,12 +14,13 @@ The routed partition (run route-1, its GDS drawn in KLayout): six SRAMs along th
 edge in facing pairs, the logic below them, pins on the south edge.
 `runs/pictures/wge_top-place.png` shows the placed top of run place-3.
 
-**Status: not signed off.** The RTL is frozen (see the specification's section on the RTL
-freeze). The partition is routed to GDS with its hand-off views, and its whole
-`signoff run` ends on four misses, all listed in `signoff/pending`: 0.6 ps of setup at one
-endpoint, 52 pins over the slew limit, four ports without a buffer, and eleven unread inputs
-that the configuration now lists. The top is placed from the routed partition's views, but
-its clock tree did not converge (run route-1), so the top has no routed database and no
+**Status: not signed off.** The RTL was frozen at a3bba6e and changed once since, in the top
+(454ca76: one reset flop per unit, the output register on an enable), for the timing misses
+named in runs/route-2.rst. The partition is routed to GDS with its hand-off views. Its whole
+`signoff run` (route-1) ended on four misses; the ECO of route-2 mends three of them in a
+timing-only run (setup +9.1 ps, hold +7.2 ps, every port buffered), and 3 pins over the slew
+limit remain in `signoff/pending`. The top has its clock tree, with a trunk to the
+partitions' clock pins, but misses setup by 283 ps after repair and has no routed database or
 sign-off run yet.
 
 ## Targets and results
@@ -28,8 +29,8 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition -0.6 ps at one endpoint (signoff, route-1); top -105.1 ps at placement, no tree | runs/route-1.rst, aa1759b and efc6c9b |
-| hold at SS and FF | met | partition met in both modes at both corners (signoff, route-1); top not reached | runs/route-1.rst |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +9.1 ps (signoff timing checks, route-2); top -283.1 ps after its clock tree and repair | runs/route-2.rst, 6a21ce2 |
+| hold at SS and FF | met | partition +7.2 ps (signoff timing checks, route-2); top +7.8 ps at the clock tree with 9,034 hold buffers | runs/route-2.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL and on the top's placed netlist | bench workload; `scripts/netlist_throughput.sh` on place-3 |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,957 cells and 7,942 flops synthesized, 58,434 cells routed | route-1 |
@@ -40,6 +41,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | SLVT share | at most 35% | partition 0.3% routed, top 0.2% placed | `make audit`, route-1 and place-3 |
 | static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-1 |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 296.9 ps at SS, skew 74.4 ps, 28.3 ps at the port registers | `scripts/clock_report.sh`, route-1 |
+| top clock tree | balanced to the partitions' registers | trunk to the partition pins 535 to 558 ps at SS, the top's registers within 9.0 ps of the partitions' mean (placement estimate) | runs/route-2.rst, 6a21ce2 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 9b9e588 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/mutants-2.rst |
 
@@ -103,3 +105,5 @@ of its inputs' content and reruns only when that key changes.
   simulation of the partition passed all 20 of its runs (route-1).
 - Flat timing, the top's clock report, scan shift and throughput on the routed top have not
   run, since the top has no routed database yet.
+- The partition's route-2 database has had sign-off's timing checks only; its layout,
+  function and power checks stand as run on route-1.
