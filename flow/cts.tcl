@@ -31,10 +31,9 @@ foreach clock [all_clocks] {
         if {$port eq "NULL"} continue
         set net [$port getNet]
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
+            set master [[$iterm getInst] getMaster]
             if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
-            lappend block_clocks [list $port $iterm [$inst getName]]
+            lappend block_clocks [list $port $iterm]
             $iterm disconnect
         }
     }

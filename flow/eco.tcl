@@ -79,13 +79,11 @@ foreach bterm [$block getBTerms] {
     set port_net [odb::dbNet_create $block eco_port_net_$port_buffers]
     if {[$bterm getIoType] eq "INPUT"} {
         foreach iterm [$net getITerms] { $iterm connect $port_net }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
     } else {
         $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
     lassign [$bterm getFirstPinLocation] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
