@@ -62,7 +62,7 @@ Sign-off's timing checks alone (``--only timing``) on this database:
      - pass
      - pass
 
-The whole ``signoff run`` of route-2 has not been made, so the layout, function and power
+The GDS of route-2 is drawn in ``pictures/wge_partition-route-2.png``. The whole ``signoff run`` of route-2 has not been made, so the layout, function and power
 checks stand as run on route-1. The three slew pins stay in ``signoff/pending``.
 
 Top

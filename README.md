@@ -8,9 +8,9 @@ for 900 MHz, as eight copies of one hardened partition (`wge_partition`, six SRA
 around a top level (`wge_top`) that parses the inbound stream, broadcasts the gradients,
 moves queued rows from busy partitions to idle ones and sends the results out.
 
-![Routed partition](runs/pictures/wge_partition-route.png)
+![Routed partition](runs/pictures/wge_partition-route-2.png)
 
-The routed partition (run route-1, its GDS drawn in KLayout): six SRAMs along the north
+The routed partition (run route-2, commit 6a21ce2, its GDS drawn in KLayout): six SRAMs along the north
 edge in facing pairs, the logic below them, pins on the south edge.
 `runs/pictures/wge_top-place.png` shows the placed top of run place-3.
 
