@@ -240,17 +240,27 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 # Pins within the spine's height on the west and east edges
 set spine_low [expr {$south_y + $height + $halo}]
 set spine_high [expr {$north_y - $halo}]
+# A bus whose bits all share a side is named whole; a bus split across sides (the scan ports,
+# whose chains end at both edges) is named bit by bit.
+set pin_side {}
+set bus_sides {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach entry $::env(PIN_SIDES) {
+        lassign [split $entry :] pattern side
+        if {[string match $pattern $name]} {
+            dict set pin_side $name $side
+            dict lappend bus_sides [regsub {\[\d+\]$} $name {}] $side
+            break
+        }
+    }
+}
 foreach side {west east} {
     set names {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        foreach entry $::env(PIN_SIDES) {
-            lassign [split $entry :] pattern pin_side
-            if {[string match $pattern $name]} {
-                if {$pin_side eq $side} { lappend names [regsub {\[\d+\]$} $name {}] }
-                break
-            }
-        }
+    dict for {name found} $pin_side {
+        if {$found ne $side} continue
+        set bus [regsub {\[\d+\]$} $name {}]
+        lappend names [expr {[llength [lsort -unique [dict get $bus_sides $bus]]] == 1 ? $bus : $name}]
     }
     set edge [expr {$side eq "west" ? "left" : "right"}]
     set_io_pin_constraint -pin_names [lsort -unique $names] -region $edge:[format %.3f $spine_low]-[format %.3f $spine_high]

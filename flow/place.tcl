@@ -105,13 +105,30 @@ foreach entry $::env(SCAN_CHAINS) {
     for {set part 0} {$part < $count} {incr part; incr band} {
         set chain [expr {[llength $order] ? [lindex $order $band] : $band}]
         set group [lrange $by_x [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        set keyed {}
+
+        # The flops of one clock net (a clock gate's output, or the ungated clock) end up on one
+        # branch of the tree, while two branches can differ by a hundred picoseconds or more. So
+        # the chain takes each net's flops in one run, nets from west to east, and only the few
+        # hops between runs need hold buffers.
+        set branches {}
         foreach item $group {
-            lassign $item inst x y
-            set row [expr {$y / 10000}]
-            lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+            dict lappend branches [[[lindex $item 0] findITerm CLK] getNet] $item
         }
-        set members_in_order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+        set runs {}
+        dict for {net items} $branches {
+            set xs [lmap item $items { lindex $item 1 }]
+            lappend runs [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $items]
+        }
+        set members_in_order {}
+        foreach run [lsort -real -index 0 $runs] {
+            set keyed {}
+            foreach item [lindex $run 1] {
+                lassign $item inst x y
+                set row [expr {$y / 10000}]
+                lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+            }
+            lappend members_in_order {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+        }
 
         # A chain never ends on a synchronizer's first stage
         set last [lindex $members_in_order end]

@@ -5,7 +5,8 @@ wge_top.RTL = $(sort $(wildcard rtl/top/*.sv rtl/partition/*.sv rtl/common/*.sv)
 wge_top.BLACKBOX := wge_partition
 wge_top.SYNTH_FLAVOR := L
 wge_top.SYNTH_ADDER := kogge-stone
-wge_top.SYNTH_KEEP :=
+# The output register is mapped as a unit, so that out_ready stays one mux from its flops
+wge_top.SYNTH_KEEP := wge_load_register
 wge_top.CLOCK_PERIOD := 1111
 wge_top.MACROS := fakeram_256x64 fakeram7_64x256
 
@@ -21,7 +22,9 @@ wge_top.SPINE_UTILIZATION := 50
 wge_top.CORE_MARGIN := 2.16
 wge_top.MACRO_HALO := 1
 wge_top.MIN_ROW_WIDTH := 5
-wge_top.PIN_SIDES := in_*:west apb_*:west clk_*:west rst_*:west scan_*:west out_*:east
+# Scan ports of the chains through the two eastern partition columns (2, 3, 6, 7) leave east,
+# so that no chain end crosses the die
+wge_top.PIN_SIDES := in_*:west apb_*:west clk_*:west rst_*:west scan_*?[2367]?:east scan_*:west out_*:east
 wge_top.PIN_LAYER := M4 M6
 wge_top.ROUTING_LAYERS := M2 M7
 

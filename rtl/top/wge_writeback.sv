@@ -58,6 +58,7 @@ module wge_writeback (
   logic [2:0]           head_partition;
   logic                 head_last;
   logic                 load;
+  logic                 output_load;
   logic                 move;
   logic [255:0]         beat_data;
   logic [5:0]           beat_tag;
@@ -246,14 +247,18 @@ module wge_writeback (
   end
 
   // The output register loads on a plain enable rather than through a clock gate, because
-  // out_ready arrives too late for a gate's enable.
-  always_ff @(posedge clk) begin
-    if (move || !rst_n) begin
-      out_data  <= beat_data;
-      out_index <= {head_partition, beat_tag};
-      out_last  <= head_last;
-    end
-  end
+  // out_ready arrives too late for a gate's enable. It is a unit of its own, so that synthesis
+  // cannot fold out_ready into the slot select.
+  assign output_load = move | ~rst_n;
+
+  wge_load_register #(
+    .WIDTH (266)
+  ) u_output (
+    .clk  (clk),
+    .load (output_load),
+    .d    ({head_last, head_partition, beat_tag, beat_data}),
+    .q    ({out_last, out_index, out_data})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
