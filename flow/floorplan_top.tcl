@@ -42,8 +42,8 @@ set master [[dict get $partitions 0] getMaster]
 set width [um [$master getWidth]]
 set height [um [$master getHeight]]
 
-# Spine height: enough rows for the top's cells at SPINE_UTILIZATION, and enough edge for the west
-# and east pins at two tracks apart on each horizontal pin layer
+# Spine height: enough rows for the top's cells at SPINE_UTILIZATION, enough edge for the west
+# and east pins at two tracks apart on each horizontal pin layer, and enough tracks for the buses
 set channel $::env(CHANNEL)
 set halo $::env(MACRO_HALO)
 set row_height 0.270
@@ -66,9 +66,23 @@ foreach bterm [$block getBTerms] {
 }
 set most_pins [tcl::mathfunc::max {*}[dict values $side_pins]]
 set pin_height [expr {1.25 * $most_pins / $pins_per_um}]
-set spine_height [expr {$row_height * ceil(max($area_height, $pin_height) / $row_height)}]
-puts [format "floorplan: top cells %.1f um2 need %.1f um of spine at %s%%, %d pins on one edge need %.1f um; spine %.2f um" \
-    $cell_area $area_height $::env(SPINE_UTILIZATION) $most_pins $pin_height $spine_height]
+
+# The buses run along the spine: the crossbar to its centre, the broadcast from and the write-back
+# to its ends. About half of all partition pins' nets cross the busiest cut, on every track of
+# SPINE_ROUTE_LAYERS. M2 is left to the cells' own wiring.
+set partition_pins 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { incr partition_pins }
+}
+set crossing [expr {[dict size $partitions] * $partition_pins / 2}]
+set tracks_per_um 0.0
+foreach name $::env(SPINE_ROUTE_LAYERS) {
+    set tracks_per_um [expr {$tracks_per_um + $dbu / double([[$tech findLayer $name] getPitch])}]
+}
+set route_height [expr {$crossing / $tracks_per_um}]
+set spine_height [expr {$row_height * ceil(max($area_height, $pin_height, $route_height) / $row_height)}]
+puts [format "floorplan: top cells %.1f um2 need %.1f um of spine at %s%%, %d pins on one edge need %.1f um, %d bus wires across the centre need %.1f um; spine %.2f um" \
+    $cell_area $area_height $::env(SPINE_UTILIZATION) $most_pins $pin_height $crossing $route_height $spine_height]
 
 # Core: two rows of four partitions with the spine between them. A partition's origin sits on the
 # M5 pitch (its pins on the top's M5 tracks) and on the M6 pitch (its M6 tracks on the top's).

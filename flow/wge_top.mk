@@ -19,6 +19,7 @@ wge_top.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/views/wge_partition_slow.li
 wge_top.FLOORPLAN := flow/floorplan_top.tcl
 wge_top.CHANNEL := 10
 wge_top.SPINE_UTILIZATION := 50
+wge_top.SPINE_ROUTE_LAYERS := M4 M6
 wge_top.CORE_MARGIN := 2.16
 wge_top.MACRO_HALO := 1
 wge_top.MIN_ROW_WIDTH := 5
