@@ -143,6 +143,125 @@ foreach entry $macro_clocks {
     incr count
 }
 
+# Clock buffers in series ahead of the given loads, beside them
+set pad_count 0
+set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+proc pad {loads input count location} {
+    global block pad_master pad_count
+    lassign $location x y
+    set net $input
+    set created {}
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $pad_master "clkbuf_pad_$pad_count"]
+        set output [odb::dbNet_create $block "clknet_pad_$pad_count"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+        lappend created $buffer
+        incr pad_count
+    }
+    foreach iterm $loads { $iterm connect $net }
+    return $created
+}
+
+# Branch balance. The tree builder balances the branches behind clock gates against the ungated
+# tree only coarsely: on the top they were up to 170 ps apart, while each gate's registers lay
+# within 10 ps of each other. Each gate gets pad buffers ahead of its clock pin, and each leaf
+# of the ungated tree ahead of its leaf buffer, until the mean arrival of its registers at the
+# setup corner is within CTS_BRANCH_TOLERANCE (ps) of the latest.
+proc branch_unit {iterm} {
+    set net [$iterm getNet]
+    set unit ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [list $inst CLK] }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        if {$unit eq ""} { set unit [list $inst A] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $unit
+}
+
+proc unit_arrivals {corner} {
+    global block
+    set arrival {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set arrival [string map {\\ {}} [get_full_name $pin]] [dict get $corners $corner]
+        }
+    }
+    set sums {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set key [string map {\\ {}} "[$inst getName]/CLK"]
+        if {![dict exists $arrival $key]} continue
+        set unit [branch_unit $clock_pin]
+        if {$unit eq ""} continue
+        dict lappend sums $unit [dict get $arrival $key]
+    }
+    dict map {unit times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
+}
+
+if {$::env(CTS_BRANCH_TOLERANCE) ne ""} {
+    set tolerance [expr {$::env(CTS_BRANCH_TOLERANCE) * 1e-12}]
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+    # The setup corner, the first that read_timing defines
+    set corner SS
+    set per_pad 20e-12
+    set padded_units {}
+    for {set round 0} {1} {incr round} {
+        set means [unit_arrivals $corner]
+        if {$round == 0} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        } else {
+            # One pad's delay, from what the last round's pads moved
+            set moves {}
+            dict for {unit count} $padded_units {
+                lappend moves [expr {([dict get $means $unit] - [dict get $before $unit]) / $count}]
+            }
+            set per_pad [lindex [lsort -real $moves] [expr {[llength $moves] / 2}]]
+            if {$per_pad < 1e-12} {
+                puts "FLOW-ERROR: branch pads moved the clock arrival by nothing"
+                exit 1
+            }
+        }
+        set early [dict filter $means script {unit mean} { expr {$target - $mean > $tolerance} }]
+        set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+        puts [format "cts: %s, %d branches, latest at %.1f ps, %.1f ps spread, %d early by over %s ps, %.1f ps a pad" \
+            $corner [dict size $means] [expr {$target * 1e12}] [expr {$spread * 1e12}] [dict size $early] $::env(CTS_BRANCH_TOLERANCE) [expr {$per_pad * 1e12}]]
+        if {![dict size $early]} break
+        if {$round == 4} {
+            puts "FLOW-ERROR: [dict size $early] clock branches still early after $round rounds of pads"
+            exit 1
+        }
+        set padded_units {}
+        dict for {unit mean} $early {
+            lassign $unit inst pin_name
+            set count [expr {max(1, int(($target - $mean) / $per_pad))}]
+            set iterm [$inst findITerm $pin_name]
+            lassign [$inst getLocation] x y
+            pad [list $iterm] [$iterm getNet] $count [list $x $y]
+            dict set padded_units $unit $count
+        }
+        set before $means
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "cts: $pad_count branch pad buffers"
+}
+
 # Block trunk: from the clock port, repeaters at most TRUNK_SEGMENT apart to the middle of the
 # block pins, then split in halves across the wider side, down to one buffer at each pin. The
 # layout is symmetric about the middle, so every pin sees the same wire and the same cells.
@@ -261,30 +380,8 @@ proc side_arrivals {corner} {
     list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
 }
 
-set pad_count 0
-proc pad {loads input count location} {
-    global block pad_master pad_count
-    lassign $location x y
-    set net $input
-    set created {}
-    for {set step 0} {$step < $count} {incr step} {
-        set buffer [odb::dbInst_create $block $pad_master "clkbuf_pad_$pad_count"]
-        set output [odb::dbNet_create $block "clknet_pad_$pad_count"]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set net $output
-        lappend created $buffer
-        incr pad_count
-    }
-    foreach iterm $loads { $iterm connect $net }
-    return $created
-}
-
 if {[llength $trunk_roots]} {
-    set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+    set branch_pads $pad_count
     set stream [open $::env(BLOCK_CLOCK)]
     lassign [read $stream] block_clock block_corner block_mean
     close $stream
@@ -333,7 +430,7 @@ if {[llength $trunk_roots]} {
         detailed_placement
         estimate_parasitics -placement
     }
-    puts "cts: $pad_count pad buffers"
+    puts "cts: [expr {$pad_count - $branch_pads}] pad buffers"
     read_sdc $::env(SDC)
     estimate_parasitics -placement
 }

@@ -65,6 +65,8 @@ wge_top.TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 wge_top.TRUNK_SEGMENT := 120
 wge_top.CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
 wge_top.CTS_BALANCE_TOLERANCE := 5
+# Gated branches and ungated leaves padded to within 10 ps of the latest at SS
+wge_top.CTS_BRANCH_TOLERANCE := 10
 wge_top.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_top.CTS_CLUSTER_SIZE := 20
 wge_top.CTS_CLUSTER_DIAMETER := 50
