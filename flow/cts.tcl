@@ -171,7 +171,7 @@ proc pad {loads input count location} {
 # tree only coarsely: on the top they were up to 170 ps apart, while each gate's registers lay
 # within 10 ps of each other. Each gate gets pad buffers ahead of its clock pin, and each leaf
 # of the ungated tree ahead of its leaf buffer, until the mean arrival of its registers at the
-# setup corner is within CTS_BRANCH_TOLERANCE (ps) of the latest.
+# setup corner is within CTS_BRANCH_TOLERANCE (ps) of the latest of its clock.
 proc branch_unit {iterm} {
     set net [$iterm getNet]
     set unit ""
@@ -196,7 +196,7 @@ proc unit_arrivals {corner} {
     set arrival {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
-            dict set arrival [string map {\\ {}} [get_full_name $pin]] [dict get $corners $corner]
+            dict set arrival [string map {\\ {}} [get_full_name $pin]] [list $clock [dict get $corners $corner]]
         }
     }
     set sums {}
@@ -207,7 +207,8 @@ proc unit_arrivals {corner} {
         if {![dict exists $arrival $key]} continue
         set unit [branch_unit $clock_pin]
         if {$unit eq ""} continue
-        dict lappend sums $unit [dict get $arrival $key]
+        lassign [dict get $arrival $key] clock time
+        dict lappend sums [list {*}$unit $clock] $time
     }
     dict map {unit times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
 }
@@ -223,8 +224,13 @@ if {$::env(CTS_BRANCH_TOLERANCE) ne ""} {
     set padded_units {}
     for {set round 0} {1} {incr round} {
         set means [unit_arrivals $corner]
+        # The latest branch of each clock, found once
         if {$round == 0} {
-            set target [tcl::mathfunc::max {*}[dict values $means]]
+            set targets {}
+            dict for {unit mean} $means {
+                set clock [lindex $unit 2]
+                if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} { dict set targets $clock $mean }
+            }
         } else {
             # One pad's delay, from what the last round's pads moved
             set moves {}
@@ -237,10 +243,13 @@ if {$::env(CTS_BRANCH_TOLERANCE) ne ""} {
                 exit 1
             }
         }
-        set early [dict filter $means script {unit mean} { expr {$target - $mean > $tolerance} }]
-        set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
-        puts [format "cts: %s, %d branches, latest at %.1f ps, %.1f ps spread, %d early by over %s ps, %.1f ps a pad" \
-            $corner [dict size $means] [expr {$target * 1e12}] [expr {$spread * 1e12}] [dict size $early] $::env(CTS_BRANCH_TOLERANCE) [expr {$per_pad * 1e12}]]
+        set early [dict filter $means script {unit mean} { expr {[dict get $targets [lindex $unit 2]] - $mean > $tolerance} }]
+        dict for {clock target} $targets {
+            set own [dict filter $means script {unit mean} { expr {[lindex $unit 2] eq $clock} }]
+            puts [format "cts: %s, %s, %d branches, latest at %.1f ps, %.1f ps spread" $corner $clock [dict size $own] \
+                [expr {$target * 1e12}] [expr {($target - [tcl::mathfunc::min {*}[dict values $own]]) * 1e12}]]
+        }
+        puts [format "cts: %d branches early by over %s ps, %.1f ps a pad" [dict size $early] $::env(CTS_BRANCH_TOLERANCE) [expr {$per_pad * 1e12}]]
         if {![dict size $early]} break
         if {$round == 4} {
             puts "FLOW-ERROR: [dict size $early] clock branches still early after $round rounds of pads"
@@ -249,7 +258,7 @@ if {$::env(CTS_BRANCH_TOLERANCE) ne ""} {
         set padded_units {}
         dict for {unit mean} $early {
             lassign $unit inst pin_name
-            set count [expr {max(1, int(($target - $mean) / $per_pad))}]
+            set count [expr {max(1, int(([dict get $targets [lindex $unit 2]] - $mean) / $per_pad))}]
             set iterm [$inst findITerm $pin_name]
             lassign [$inst getLocation] x y
             pad [list $iterm] [$iterm getNet] $count [list $x $y]

@@ -45,7 +45,10 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 
 # Placement
 wge_top.SDC := constraints/wge_top.func.sdc
-wge_top.PLACE_DENSITY := 0.65
+# The spine's rows are 15% full, and at a density of 0.65 the placer packed the write-back's
+# slot registers and output select into 50 um of spine, where global routing overflowed
+# (15,134 after its first pass, 16,218 of them between x = 650 and 700 um)
+wge_top.PLACE_DENSITY := 0.30
 wge_top.MAX_FANOUT := 64
 wge_top.SETUP_MARGIN := 0
 # Timing repair counts the partitions into the core's utilization, which they fill to 89%
