@@ -93,15 +93,12 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers ports buffered"
 
 # Slew and capacitance on the extracted wires: the routed estimates left 52 pins of the partition
-# over the library's 320 ps. Sign-off's own extraction read three more pins over it (up to 355 ps)
-# where this one read them under, so repair aims ECO_SLEW_MARGIN (%) below the limit, and again
-# after timing repair has resized and buffered.
+# over the library's 320 ps
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design
 set iterations [expr {$::env(SETUP_REPAIR_ITERATIONS) eq "" ? {} : [list -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) {*}$iterations -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

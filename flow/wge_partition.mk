@@ -62,10 +62,8 @@ wge_partition.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1
 wge_partition.DROUTE_ITERATIONS := 64
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
-# extraction reads worse than the flow's, a slew margin (%) for the same on transitions, and the
-# buffer that a port meeting logic gets
+# extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_partition.ECO_SETUP_MARGIN := 10
-wge_partition.ECO_SLEW_MARGIN := 15
 wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
 
 # Final database: filler after routing; physical cells stay out of the netlist

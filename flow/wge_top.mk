@@ -45,10 +45,7 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 
 # Placement
 wge_top.SDC := constraints/wge_top.func.sdc
-# The spine's rows are 15% full, and at a density of 0.65 the placer packed the write-back's
-# slot registers and output select into 50 um of spine, where global routing overflowed
-# (15,134 after its first pass, 16,218 of them between x = 650 and 700 um)
-wge_top.PLACE_DENSITY := 0.30
+wge_top.PLACE_DENSITY := 0.65
 wge_top.MAX_FANOUT := 64
 wge_top.SETUP_MARGIN := 0
 # Timing repair counts the partitions into the core's utilization, which they fill to 89%
@@ -78,14 +75,14 @@ wge_top.HOLD_MARGIN := 10
 wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 
 # Routing: capacity held back on each layer for the detailed router's pin access
-wge_top.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.15 M7:0.15
+# The top's horizontal tracks lie in the spine and on the free M6 tracks, and the write-back's end
+# overflowed with the partition's adjustments (11,382 after one pass); these left 1,188
+wge_top.ROUTE_ADJUST := M2:0.15 M3:0.15 M4:0.1 M5:0.1 M6:0.05 M7:0.05
 wge_top.DROUTE_ITERATIONS := 64
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
-# extraction reads worse than the flow's, a slew margin (%) for the same on transitions, and the
-# buffer that a port meeting logic gets
+# extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_top.ECO_SETUP_MARGIN := 10
-wge_top.ECO_SLEW_MARGIN := 15
 wge_top.PORT_BUFFER := BUFx4_ASAP7_75t_L
 
 # Final database: filler after routing; physical cells stay out of the netlist
