@@ -635,9 +635,12 @@ channels of 12 um give 4 x 186 + 3 x 12 = 780 um, and two rows and a 60 um spine
 246 um plus the edges. The channels between partitions are plain and at most 12 um wide.
 
 The spine carries the long buses on M4 and M6 and the top's cells. Stream ingest and the APB
-registers sit at its west end, with the ``in_``, ``apb_``, clock, reset and scan pins on the
-west edge (363 pins). The scheduler and the crossbar stages sit at its centre, and the
-write-back at its east end with the ``out_`` pins on the east edge (268 pins). The edge pins
+registers sit at its west end, with the ``in_``, ``apb_``, clock and reset pins on the
+west edge. The scheduler and the crossbar stages sit at its centre, and the write-back at
+its east end with the ``out_`` pins on the east edge. The scan ports of chains 0, 1, 4, 5 and
+8 are on the west edge and those of chains 2, 3, 6 and 7, which pass the eastern partitions,
+on the east edge (355 and 276 pins). A chain's last hop, from its partition's scan output to
+its scan_out port, is then at most about half the die long. The edge pins
 lie within the spine's height on M4 and M6, at least two tracks apart. The farthest steal
 pair is partitions 0 and 7, each about 400 um of wire from the centre.
 
@@ -646,7 +649,13 @@ tracks. A cut through the spine just west of the centre crosses about 1,600 wire
 column and sum paths of four partitions both ways, four write-back paths and the load
 trunk). The spine offers about 1,250 M4 and 940 M6 tracks and the free M6 tracks over the
 two partition rows about 970 more, so these buses take about half of that capacity. The
-mirrored partitions must land their free M6 tracks on the top's grid, so the floorplan
+floorplan script sizes the spine for this: half of all partition signal pins (1,972) on one
+track each of M4 and M6 need 54.1 um, which with the rows' grid gives a spine of 54.27 um
+and a die of 895.95 x 278.29 um. A spine sized only for the cells and the edge pins
+(24.57 um) overflowed in global routing. The taller one still overflowed at the write-back's
+end, where the 16 beat slots and their output select stand together, so the top holds back
+less of each layer for pin access than the partition does (0.15 on M2 down to 0.05 on M7).
+The mirrored partitions must land their free M6 tracks on the top's grid, so the floorplan
 script shifts a lower-row partition by up to two M6 pitches (0.128 um) where needed.
 
 Clock and reset trees
@@ -663,9 +672,15 @@ apart run along the spine from the clk_core pin to the middle of the eight parti
 From there the trunk splits in halves, east and west, then again within each half, and ends
 in one buffer beside each pin. The partitions stand symmetric about that middle, so every pin
 sees the same wire and the same cells, about 535 ps at SS with placement parasitics. The
-top's own registers and clock gates get an ordinary tree from the same pin. The script then
-compares the mean arrival at the top's registers with the trunk's arrival plus the partition's
-mean insertion, which the partition's slow Liberty view comes with, and adds LVT buffers at
+top's own registers and clock gates get an ordinary tree from the same pin. That tree
+balances the branches behind clock gates against the ungated registers only coarsely. On the
+placed top each gate's registers arrived within 10 ps of each other, but the gates spread from
+813 to 985 ps at SS and the ungated leaves from 842 to 967 ps, which cost thousands of hold
+buffers and left the input registers of the stream 100 ps late for their port budget. So the
+script pads each early gate at its clock pin, and each early leaf of the ungated tree ahead of
+its leaf buffer, with LVT buffers, until every branch's mean lies within 10 ps of the latest.
+The script then compares the mean arrival at the top's registers with the trunk's arrival
+plus the partition's mean insertion, which the partition's slow Liberty view comes with, and adds LVT buffers at
 the root of the earlier side until the two agree within 5 ps.
 
 clk_apb drives only the APB block at the west end. The core reset pipeline has its first
@@ -880,16 +895,23 @@ RTL freeze
 ----------
 
 The RTL was frozen as of commit a3bba6e. After freeze an RTL change needs a reason from a
-report, a review or a failing test. One has been made, in the top only (commit 454ca76): the
+report, a review or a failing test. Two have been made, both in the top only. In the first (commit 454ca76) the
 last core reset stage is one flop per partition and top unit, and the write-back output
 register loads on an enable instead of behind a clock gate. Its reason is the top's setup
-misses on clock gate enables after the clock tree, given in the runs record of route-2. Two
-more are known and not yet made: the Icarus rewrite of the constructs named under
+misses on clock gate enables after the clock tree, given in the runs record of route-2. The
+second (commit 9f5a85e) puts that output register into a unit of its own
+(``wge_load_register``), which synthesis maps apart from the slot select. Its reason is the
+path from out_ready to the output register after the tree in route-2: 12 levels through a
+NOR5xp2, 283.1 ps short, because synthesis had folded out_ready into the select of each bit.
+Two more are known and not yet made: the Icarus rewrite of the constructs named under
 *Verification*, and a reset guard on the assertion in ``wge_row_control.sv`` that fires from
 random start values before reset. The partition's RTL is unchanged since a3bba6e, so the
 outlines below stand.
 
-The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage):
+The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage).
+The top's die grew from 895.950 x 249.168 um when its spine was sized for the bus wires as well
+(commit d646659); its cell count is that of the frozen netlist, before the output register
+became a unit of its own.
 
 .. list-table::
    :header-rows: 1
@@ -906,9 +928,9 @@ The frozen netlist gives these outlines (synthesis on the restricted list, floor
      - 23,443
    * - wge_top, with eight partitions, 10 um channels
      - 33,962, 10,259
-     - 891.594 x 244.620
-     - 895.950 x 249.168
-     - 223,242
+     - 891.63 x 273.97
+     - 895.95 x 278.29
+     - 249,334
 
 Open points
 -----------

@@ -130,3 +130,47 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - 90% of the core with the partitions
      - route-2.rst
+   * - route-3
+     - partition
+     - route-2's database (flow 6a21ce2), sign-off with ceead2a
+     - whole sign-off run: OPEN, only electrical (3 slew pins)
+     - +9.1
+     - 0
+     - +7.2
+     - 0
+     - 0 markers, signoff drc passes
+     - 7,028
+     - route-3.rst
+   * - top-a
+     - top
+     - 9f5a85e
+     - the clock tree; hold repair stopped
+     - -98.2 (after the tree and repair)
+     - n/a
+     - -79.1
+     - n/a
+     - n/a
+     - n/a
+     - route-3.rst
+   * - top-b
+     - top
+     - 769d683 (placement and tree), c0e77d9 (global route)
+     - global routing, in its overflow iterations at the time of record
+     - -90.4 (after the tree and repair)
+     - -20,506
+     - +7.1
+     - 1,188 after one pass (c0e77d9's adjustments)
+     - n/a
+     - 80% of the core with the partitions
+     - route-3.rst
+   * - top-c
+     - top
+     - 44e9a15 (density 0.30)
+     - the clock tree; hold repair stopped; global routing stopped
+     - -174.4 (after the tree and repair)
+     - n/a
+     - -78.3
+     - 11,382 after one pass
+     - n/a
+     - n/a
+     - route-3.rst

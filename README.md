@@ -12,16 +12,15 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 
 The routed partition (run route-2, commit 6a21ce2, its GDS drawn in KLayout): six SRAMs along the north
 edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-place.png` shows the placed top of run place-3.
+`runs/pictures/wge_top-top-b-cts.png` shows the top of run top-b after its clock tree.
 
-**Status: not signed off.** The RTL was frozen at a3bba6e and changed once since, in the top
-(454ca76: one reset flop per unit, the output register on an enable), for the timing misses
-named in runs/route-2.rst. The partition is routed to GDS with its hand-off views. Its whole
-`signoff run` (route-1) ended on four misses; the ECO of route-2 mends three of them in a
-timing-only run (setup +9.1 ps, hold +7.2 ps, every port buffered), and 3 pins over the slew
-limit remain in `signoff/pending`. The top has its clock tree, with a trunk to the
-partitions' clock pins, but misses setup by 283 ps after repair and has no routed database or
-sign-off run yet.
+**Status: not signed off.** The RTL was frozen at a3bba6e and changed twice since, in the top
+only (454ca76 and 9f5a85e), for the timing misses named in runs/route-2.rst and
+runs/route-3.rst. The partition is routed to GDS with its hand-off views, and its whole
+`signoff run` (route-2) ends OPEN on one check: 3 pins over the slew limit, listed in
+`signoff/pending`. The top has a balanced clock tree and met hold after repair, but misses
+setup by 90.4 ps on out_ready; global routing needed lower layer adjustments at the
+write-back's end, and the top has no routed database or sign-off run yet (runs/route-3.rst).
 
 ## Targets and results
 
@@ -29,19 +28,19 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +9.1 ps (signoff timing checks, route-2); top -283.1 ps after its clock tree and repair | runs/route-2.rst, 6a21ce2 |
-| hold at SS and FF | met | partition +7.2 ps (signoff timing checks, route-2); top +7.8 ps at the clock tree with 9,034 hold buffers | runs/route-2.rst |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL and on the top's placed netlist | bench workload; `scripts/netlist_throughput.sh` on place-3 |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +9.1 ps (whole sign-off run of the route-2 database); top -90.4 ps after its clock tree and repair, placement estimate | runs/route-3.rst; partition 6a21ce2, top 769d683 (top-b) |
+| hold at SS and FF | met | partition +7.2 ps (whole sign-off run, route-2 database); top +7.1 ps at the clock tree with 3,164 hold buffers | runs/route-3.rst, top-b |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with 769d683) and on the top's placed netlist of place-3 (before the RTL change of 9f5a85e) | bench workload; `scripts/netlist_throughput.sh` on place-3 |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,957 cells and 7,942 flops synthesized, 58,434 cells routed | route-1 |
 | top size | about 16,000 cells | 33,962 cells, 10,259 flops synthesized | place-3 |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
-| channels between partitions | at most 12 um | 10.002 um, spine 27.2 um (`make check-floorplan-top`) | place-3 |
+| channels between partitions | at most 12 um | 10.002 um, spine 56.3 um between the partition rows (`make check-floorplan-top`) | top-b, 769d683 |
 | withdrawn cells | none at either level | none in either netlist, placed database or the routed partition | `make audit`, route-1 |
 | SLVT share | at most 35% | partition 0.3% routed, top 0.2% placed | `make audit`, route-1 and place-3 |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-1 |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-2 database |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 296.9 ps at SS, skew 74.4 ps, 28.3 ps at the port registers | `scripts/clock_report.sh`, route-1 |
-| top clock tree | balanced to the partitions' registers | trunk to the partition pins 535 to 558 ps at SS, the top's registers within 9.0 ps of the partitions' mean (placement estimate) | runs/route-2.rst, 6a21ce2 |
+| top clock tree | balanced to the partitions' registers | 253 branches padded to within 9.4 ps of each other at SS (1,396 pads), the top's registers within 1.8 ps of the partitions' mean (placement estimate) | runs/route-3.rst, top-b |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 9b9e588 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/mutants-2.rst |
 
@@ -102,8 +101,8 @@ of its inputs' content and reruns only when that key changes.
   constructs, proved equivalent module by module, is the first change after freeze.
 - With random start values, an assertion in `wge_row_control.sv` fires before reset has
   acted in the project's own Verilator runs of the netlist. The sign-off command's gate
-  simulation of the partition passed all 20 of its runs (route-1).
-- Flat timing, the top's clock report, scan shift and throughput on the routed top have not
-  run, since the top has no routed database yet.
-- The partition's route-2 database has had sign-off's timing checks only; its layout,
-  function and power checks stand as run on route-1.
+  simulation of the partition passed all 20 of its runs (route-1, and the whole run of route-2).
+- Flat timing, the top's clock report, scan shift, throughput, audit and floorplan check on
+  the routed top have not run, since the top has no routed database yet.
+- The top's throughput on its netlist was last measured on place-3, before the output register
+  became a unit of its own (9f5a85e).
