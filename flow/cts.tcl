@@ -65,15 +65,20 @@ proc leaf_drivers {net} {
     return $found
 }
 
+# The instance pin that drives a net, or nothing
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 # Where a clock net comes from: its port, and the clock gates on the way
 proc clock_source {net} {
     set gates 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] { return [list [$bterm getName] $gates] }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -176,10 +181,7 @@ proc branch_unit {iterm} {
     set net [$iterm getNet]
     set unit ""
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
