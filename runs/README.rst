@@ -155,7 +155,7 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-b
      - top
      - 769d683 (placement and tree), c0e77d9 (global route)
-     - global routing, in its overflow iterations at the time of record
+     - global routing; overflow left after 49 extra iterations, stopped
      - -90.4 (after the tree and repair)
      - -20,506
      - +7.1

@@ -136,9 +136,16 @@ M2 down to 0.15 on M7) one pass left 11,382 (top-c) and 15,134 (top-b); with 0.1
 0.65 and takes the lower adjustments, and the routed top continues from top-b's clock tree.
 
 Global routing of top-b's clock tree with commit c0e77d9 (eight threads) went into the extra
-iterations to remove overflow as well. At the time of this record, 95 minutes in, it was at
-extra iteration 36 of 50, so the top again has no routed database, GDS, views or sign-off
-run. ``pictures/wge_top-top-b-cts.png`` shows top-b after its tree: the write-back's slot
+iterations to remove overflow as well. After 49 of them (about 2 h 20 min) overflow was left,
+the router took the non-default rule off a write-back clock net and began another round of
+50::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_writeback.g_partition\[4\].g_slot\[1\].g_quarter\[0\].u_clock_gate.gated_clk
+    [INFO GRT-0102] Start extra iteration 1/50
+
+We stopped it there, after 2 h 32 min. So the top again has no routed database, GDS, views or
+sign-off run. ``pictures/wge_top-top-b-cts.png`` shows top-b after its tree: the write-back's slot
 registers (blue, flops) stand in one block about 90 um long at the east end of the spine,
 which is where the overflow sat.
 

@@ -19,8 +19,9 @@ only (454ca76 and 9f5a85e), for the timing misses named in runs/route-2.rst and
 runs/route-3.rst. The partition is routed to GDS with its hand-off views, and its whole
 `signoff run` (route-2) ends OPEN on one check: 3 pins over the slew limit, listed in
 `signoff/pending`. The top has a balanced clock tree and met hold after repair, but misses
-setup by 90.4 ps on out_ready; global routing needed lower layer adjustments at the
-write-back's end, and the top has no routed database or sign-off run yet (runs/route-3.rst).
+setup by 90.4 ps on out_ready. Global routing overflowed at the write-back's end and, with
+lower layer adjustments too, had not cleared it after 49 extra iterations, so the top has no
+routed database or sign-off run yet (runs/route-3.rst).
 
 ## Targets and results
 
