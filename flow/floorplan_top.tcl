@@ -68,8 +68,9 @@ set most_pins [tcl::mathfunc::max {*}[dict values $side_pins]]
 set pin_height [expr {1.25 * $most_pins / $pins_per_um}]
 
 # The buses run along the spine: the crossbar to its centre, the broadcast from and the write-back
-# to its ends. About half of all partition pins' nets cross the busiest cut, on every track of
-# SPINE_ROUTE_LAYERS. M2 is left to the cells' own wiring.
+# to its ends. About half of all partition pins' nets cross the busiest cut, and they may take two
+# thirds of the tracks of SPINE_ROUTE_LAYERS. The rest serve the cells' own wiring: a spine that gave
+# the buses every track overflowed in global routing where the write-back stands.
 set partition_pins 0
 foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} { incr partition_pins }
@@ -79,7 +80,8 @@ set tracks_per_um 0.0
 foreach name $::env(SPINE_ROUTE_LAYERS) {
     set tracks_per_um [expr {$tracks_per_um + $dbu / double([[$tech findLayer $name] getPitch])}]
 }
-set route_height [expr {$crossing / $tracks_per_um}]
+set bus_share 0.667
+set route_height [expr {$crossing / $tracks_per_um / $bus_share}]
 set spine_height [expr {$row_height * ceil(max($area_height, $pin_height, $route_height) / $row_height)}]
 puts [format "floorplan: top cells %.1f um2 need %.1f um of spine at %s%%, %d pins on one edge need %.1f um, %d bus wires across the centre need %.1f um; spine %.2f um" \
     $cell_area $area_height $::env(SPINE_UTILIZATION) $most_pins $pin_height $crossing $route_height $spine_height]

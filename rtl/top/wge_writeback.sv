@@ -1,10 +1,11 @@
 // dW write-back at the east end of the spine. Each partition's words land in two beat slots,
 // one quarter at a time, which hold the eight words that its credits allow. Full slots are
 // picked in round robin over partitions into a two-entry queue of slot pointers, and the output
-// register loads the slot at the head of that queue whenever the dW stream can move. A slot
-// keeps its data until the output register has taken it, and only then does its partition get
+// registers load the slot at the head of that queue whenever one of them is empty. A slot
+// keeps its data until an output register has taken it, and only then does its partition get
 // its four credits back, one a cycle. Partitions west of the centre reach the slots, and take
-// back their credits, through one more register stage.
+// back their credits, through one more register stage. Two output registers are written in turn
+// while empty and read in turn onto the dW stream, so out_ready steers only a few flops.
 module wge_writeback (
   input  logic             clk,
   input  logic             rst_n,
@@ -57,16 +58,19 @@ module wge_writeback (
   logic [7:0][1:0]      head_slot;
   logic [2:0]           head_partition;
   logic                 head_last;
-  logic                 load;
-  logic                 output_load;
   logic                 move;
+  logic [1:0]           output_load;
+  logic [1:0]           output_full;
+  logic                 output_write;
+  logic                 output_read;
+  logic [1:0][265:0]    output_beat;
+  logic                 sent;
+  logic                 sent_last;
   logic [255:0]         beat_data;
   logic [5:0]           beat_tag;
   logic [7:0]           released;
   logic                 moved;
   logic                 read_before;
-  logic                 valid_before;
-  logic                 last_before;
 
   logic [7:0][3:0]  credits_owed;
   logic [7:0]       credit;
@@ -204,8 +208,7 @@ module wge_writeback (
     for (int p = 0; p < 8; p++) begin
       head_partition = head_partition | ((head_slot[p] != 2'b00) ? 3'(p) : 3'd0);
     end
-    load           = ~out_valid | out_ready;
-    move           = load & head_valid;
+    move           = head_valid & ~output_full[output_write];
   end
 
   always_ff @(posedge clk) begin
@@ -246,52 +249,65 @@ module wge_writeback (
     end
   end
 
-  // The output register loads on a plain enable rather than through a clock gate, because
-  // out_ready arrives too late for a gate's enable. It is a unit of its own, so that synthesis
-  // cannot fold out_ready into the slot select.
-  assign output_load = move | ~rst_n;
+  // Output registers. Each loads on a plain enable rather than behind a clock gate and is a
+  // unit of its own, as the single output register was, so that synthesis keeps the slot
+  // select apart from the load. The stream's select comes from a flop.
+  for (genvar o = 0; o < 2; o++) begin : g_output
+    assign output_load[o] = (move & (output_write == 1'(o))) | ~rst_n;
 
-  wge_load_register #(
-    .WIDTH (266)
-  ) u_output (
-    .clk  (clk),
-    .load (output_load),
-    .d    ({head_last, head_partition, beat_tag, beat_data}),
-    .q    ({out_last, out_index, out_data})
-  );
+    wge_load_register #(
+      .WIDTH (266)
+    ) u_output (
+      .clk  (clk),
+      .load (output_load[o]),
+      .d    ({head_last, head_partition, beat_tag, beat_data}),
+      .q    (output_beat[o])
+    );
+  end
+
+  assign out_valid = output_full[output_read];
+  assign {out_last, out_index, out_data} = output_beat[output_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= head_valid;
+      output_full  <= 2'b00;
+      output_write <= 1'b0;
+      output_read  <= 1'b0;
+    end else begin
+      if (move) begin
+        output_full[output_write] <= 1'b1;
+        output_write              <= ~output_write;
+      end
+      if (out_valid && out_ready) begin
+        output_full[output_read] <= 1'b0;
+        output_read              <= ~output_read;
+      end
     end
   end
 
-  // Beats sent and slots released, found from the state after the edge. The pins of out_ready
-  // and of the counters lie at opposite ends of the spine, so no flop samples out_ready here
-  // but the few that the handshake needs.
+  // Beats sent, from the handshake of the last edge, and slots released, from the pick queue's
+  // state after the edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_before  <= 1'b0;
-      valid_before <= 1'b0;
+      read_before <= 1'b0;
+      sent        <= 1'b0;
     end else begin
-      read_before  <= pick_read;
-      valid_before <= out_valid;
+      read_before <= pick_read;
+      sent        <= out_valid & out_ready;
     end
-    last_before <= out_last;
+    sent_last <= out_last;
   end
 
   always_comb begin
     moved     = pick_read != read_before;
-    beat_sent = valid_before & (moved | ~out_valid);
-    tile_sent = beat_sent & last_before;
+    beat_sent = sent;
+    tile_sent = sent & sent_last;
     for (int p = 0; p < 8; p++) begin
       released[p] = moved & (pick_slot[read_before][p] != 2'b00);
     end
   end
 
-  // Credits of the slots that the output register has taken
+  // Credits of the slots that the output registers have taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= '0;
