@@ -649,12 +649,14 @@ tracks. A cut through the spine just west of the centre crosses about 1,600 wire
 column and sum paths of four partitions both ways, four write-back paths and the load
 trunk). The spine offers about 1,250 M4 and 940 M6 tracks and the free M6 tracks over the
 two partition rows about 970 more, so these buses take about half of that capacity. The
-floorplan script sizes the spine for this: half of all partition signal pins (1,972) on one
-track each of M4 and M6 need 54.1 um, which with the rows' grid gives a spine of 54.27 um
-and a die of 895.95 x 278.29 um. A spine sized only for the cells and the edge pins
-(24.57 um) overflowed in global routing. The taller one still overflowed at the write-back's
-end, where the 16 beat slots and their output select stand together, so the top holds back
-less of each layer for pin access than the partition does (0.15 on M2 down to 0.05 on M7).
+floorplan script sizes the spine for this: half of all partition signal pins (1,972) may
+take two thirds of the M4 and M6 tracks, which needs 81.1 um and with the rows' grid gives a
+spine of 81.27 um and a die of 895.95 x 305.30 um (2.93:1). The rest of the tracks serve the
+cells' own wiring. Two smaller spines failed in global routing. One sized only for the cells
+and the edge pins (24.57 um) overflowed along the spine. One that gave the buses every track
+(54.27 um) still overflowed at the write-back, where the 16 beat slots and their output
+select stand, and had not cleared after 49 extra iterations. The top also holds back less of
+each layer for pin access than the partition does (0.15 on M2 down to 0.05 on M7).
 The mirrored partitions must land their free M6 tracks on the top's grid, so the floorplan
 script shifts a lower-row partition by up to two M6 pitches (0.128 um) where needed.
 
@@ -895,7 +897,7 @@ RTL freeze
 ----------
 
 The RTL was frozen as of commit a3bba6e. After freeze an RTL change needs a reason from a
-report, a review or a failing test. Two have been made, both in the top only. In the first (commit 454ca76) the
+report, a review or a failing test. Three have been made, all in the top only. In the first (commit 454ca76) the
 last core reset stage is one flop per partition and top unit, and the write-back output
 register loads on an enable instead of behind a clock gate. Its reason is the top's setup
 misses on clock gate enables after the clock tree, given in the runs record of route-2. The
@@ -903,14 +905,18 @@ second (commit 9f5a85e) puts that output register into a unit of its own
 (``wge_load_register``), which synthesis maps apart from the slot select. Its reason is the
 path from out_ready to the output register after the tree in route-2: 12 levels through a
 NOR5xp2, 283.1 ps short, because synthesis had folded out_ready into the select of each bit.
-Two more are known and not yet made: the Icarus rewrite of the constructs named under
+The third (commit d79d6e0) gives the write-back two output registers, written in turn while
+empty and read in turn onto the stream, so that out_ready steers only the read side's few
+flops. Its reason is the same path after the second change: 12 levels and 203 ps of wire on a
+placement (+0.6 ps), and 90.4 ps short after the tree in route-3. Two more are known and not yet made: the Icarus rewrite of the constructs named under
 *Verification*, and a reset guard on the assertion in ``wge_row_control.sv`` that fires from
 random start values before reset. The partition's RTL is unchanged since a3bba6e, so the
 outlines below stand.
 
 The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage).
 The top's die grew from 895.950 x 249.168 um when its spine was sized for the bus wires as well
-(commit d646659); its cell count is that of the frozen netlist, before the output register
+(commit d646659), and to 895.95 x 305.30 um when the buses were given two thirds of its tracks
+(commit d79d6e0); its cell count is that of the frozen netlist, before the output register
 became a unit of its own.
 
 .. list-table::
@@ -928,9 +934,9 @@ became a unit of its own.
      - 23,443
    * - wge_top, with eight partitions, 10 um channels
      - 33,962, 10,259
-     - 891.63 x 273.97
-     - 895.95 x 278.29
-     - 249,334
+     - 891.63 x 300.98
+     - 895.95 x 305.30
+     - 273,533
 
 Open points
 -----------
