@@ -453,7 +453,10 @@ report_clock_skew -hold
 
 # Setup first, then hold with margin
 set iterations [expr {$::env(SETUP_REPAIR_ITERATIONS) eq "" ? {} : [list -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]}]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) {*}$iterations -verbose
+# Setup repair keeps the repeaters that electrical repair put on long nets. With buffer removal
+# it took them off a 400 um net from a partition output (xo_col_valid of partition 7) in the
+# top, whose slew then reached 1,783 ps.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) {*}$iterations -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 detailed_placement
 check_placement -verbose

@@ -104,7 +104,8 @@ endef
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
 # Hand-off views of a routed level: GDS, abstract LEF, netlist, SPEF, the SDC of each mode, and
-# Liberty at each corner, each corner in a session of its own
+# Liberty at each corner, each corner in a session of its own. As with the stages, a view is
+# made again when the content of its scripts changes, not their dates.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 KIT_GDS := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -135,14 +136,20 @@ $(FLOW_BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(FLOW_BUILD)/$(1)/views/$(1).spef: $(FLOW_BUILD)/$(1)/11_final.odb flow/spef.tcl flow/common.tcl
+$(FLOW_BUILD)/$(1)/views/spef.key: FORCE flow/spef.tcl flow/common.tcl
+	@flow/stamp.sh $$@ flow/spef.tcl flow/common.tcl
+
+$(FLOW_BUILD)/$(1)/views/$(1).spef: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/spef.key
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) spef"
 	@env $$(call flow_env,$(1),final) SPEF_DB=$$< SPEF_OUT=$$@ $(OPENROAD) flow/spef.tcl > $(FLOW_BUILD)/$(1)/logs/12_spef.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/12_spef.log; exit 1; }
 	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_spef.log
 
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/11_final.odb flow/abstract.tcl flow/common.tcl
+$(FLOW_BUILD)/$(1)/views/abstract.key: FORCE flow/abstract.tcl flow/common.tcl
+	@flow/stamp.sh $$@ flow/abstract.tcl flow/common.tcl $$(call settings,$(1),floorplan)
+
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/abstract.key
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) abstract"
 	@env $$(call flow_env,$(1),floorplan) VIEW_DB=$$< VIEW=$$@ $(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/12_abstract.log 2>&1 \
@@ -157,7 +164,10 @@ endef
 
 # $(1) level, $(2) view name, $(3) corner
 define view_lib
-$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/$(1).spef flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
+$(FLOW_BUILD)/$(1)/views/$(2).key: FORCE flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
+	@flow/stamp.sh $$@ flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt $$(call settings,$(1),place)
+
+$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/$(1).spef $(FLOW_BUILD)/$(1)/views/$(2).key
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) $(2) view"
 	@env $$(call flow_env,$(1),place) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW_DB=$$< VIEW_SPEF=$(FLOW_BUILD)/$(1)/views/$(1).spef VIEW=$$@ \
