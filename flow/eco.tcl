@@ -54,13 +54,15 @@ foreach port [get_ports -filter "direction == input"] {
 puts "eco: $buffered inputs buffered at their registers for hold"
 
 # A port whose net also reaches logic gets a buffer of its own beside the pin. The last flop of a
-# scan chain drives its functional loads and scan_out together, and some inputs go straight into a gate.
+# scan chain drives its functional loads and scan_out together, and some inputs go straight into a
+# gate. An input that reaches a flop pin directly gets one too: scan_in[0] of the partition met its
+# first scan flop with enough hold slack to get no hold buffer above.
 proc port_is_plain {bterm net} {
     set pins [$net getITerms]
     set masters [lmap iterm $pins { [[$iterm getInst] getMaster] getName }]
     if {[$bterm getIoType] eq "INPUT"} {
         foreach master $masters {
-            if {![regexp {^(BUF|INV|HB|SDF|DFF)} $master]} { return 0 }
+            if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
         }
         return 1
     }
@@ -99,6 +101,70 @@ repair_design
 set iterations [expr {$::env(SETUP_REPAIR_ITERATIONS) eq "" ? {} : [list -max_iterations $::env(SETUP_REPAIR_ITERATIONS)]}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) {*}$iterations -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
+
+# Drivers of pins near the slew limit go one drive strength up. The rerouting below lengthens some
+# wires: in the partition _82737_/Y read 307 ps here and 339 ps after routing, over the library's
+# 320 ps. A 15 ps margin takes in about 25 nets there; 15 % on repair_design took in 114 pins.
+set slew_limit 320
+set slew_margin 15
+
+# Next stronger cell of the same function and threshold
+proc stronger_cell {cell} {
+    if {![regexp {^([A-Z0-9]+)x} [get_name $cell] -> family]} { return "" }
+    set outputs [get_lib_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} { return "" }
+    set pins [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]]
+    set resistance [get_property $outputs drive_resistance]
+    set best ""
+    foreach other [get_lib_cells -quiet [get_name [get_property $cell library]]/${family}x*] {
+        if {[get_property $other dont_use] || [lsort [lmap pin [get_lib_pins -of_objects $other] { get_name $pin }]] ne $pins} continue
+        set other_resistance [get_property [get_lib_pins -of_objects $other -filter "direction == output"] drive_resistance]
+        if {$other_resistance < $resistance && ($best eq "" || $other_resistance > $best_resistance)} {
+            set best $other
+            set best_resistance $other_resistance
+        }
+    }
+
+    # A cell with one size only, such as O2A1O1Ixp5, takes its super-low threshold twin
+    if {$best eq "" && [regsub {_L$} [get_name $cell] _SL twin]} {
+        set best [lindex [get_lib_cells -quiet */$twin] 0]
+        if {$best ne "" && [get_property $best dont_use]} { set best "" }
+    }
+    return $best
+}
+
+# Worst pin of each net near the limit
+set near {}
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $slew_limit - $slew_margin} continue
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {![dict exists $near $name] || $slew > [lindex [dict get $near $name] 1]} { dict set near $name [list $net $slew [get_full_name $pin]] }
+}
+
+# Its driver upsized, flops left alone
+set upsized 0
+dict for {name entry} $near {
+    lassign $entry net slew pin
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isSequential]} {
+        puts "eco: $pin at [format %.1f $slew] ps is driven by flop [get_full_name $inst], left as it is"
+        continue
+    }
+    set cell [get_lib_cells -of_objects $inst]
+    set stronger [stronger_cell $cell]
+    if {$stronger eq ""} {
+        puts "eco: $pin at [format %.1f $slew] ps: no stronger cell than [get_name $cell] for [get_full_name $inst]"
+        continue
+    }
+    puts "eco: $pin at [format %.1f $slew] ps: [get_full_name $inst] from [get_name $cell] to [get_name $stronger]"
+    replace_cell $inst $stronger
+    incr upsized
+}
+puts "eco: [dict size $near] nets within $slew_margin ps of the $slew_limit ps slew limit; $upsized drivers upsized"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
