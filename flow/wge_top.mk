@@ -74,10 +74,10 @@ wge_top.CTS_CLUSTER_DIAMETER := 50
 wge_top.HOLD_MARGIN := 10
 wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 
-# Routing: capacity held back on each layer for the detailed router's pin access
-# The top's horizontal tracks lie in the spine and on the free M6 tracks, and the write-back's end
-# overflowed with the partition's adjustments (11,382 after one pass); these left 1,188
-wge_top.ROUTE_ADJUST := M2:0.15 M3:0.15 M4:0.1 M5:0.1 M6:0.05 M7:0.05
+# Routing: capacity held back on each layer for the detailed router's pin access. With 0.15 on M2
+# down to 0.05 on M7, a third of the wire went on M2 and the first pass of detailed routing left
+# 108,227 markers; on the 81 um spine the partition's adjustments route globally without overflow.
+wge_top.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 wge_top.DROUTE_ITERATIONS := 64
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
