@@ -174,3 +174,47 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - n/a
      - route-3.rst
+   * - route-4
+     - partition
+     - 67f5cf2 (flow), unchanged for the partition at d79d6e0
+     - RTL to views on a new machine; whole sign-off run: FAIL, only electrical (scan_in[0] without a port buffer, 2 slew pins)
+     - +3.1
+     - 0
+     - +6.2
+     - 0
+     - 0 markers, signoff drc passes
+     - 6,943
+     - route-4.rst
+   * - spine-a, spine-b
+     - top
+     - d79d6e0's floorplan with early partition views
+     - placement and one global route each (81.27 and 108.27 um spine)
+     - +0.6, +0.2 (placement)
+     - 0
+     - -10.5, -8.9
+     - 452 and 477 after one pass, 0 after extra iterations
+     - n/a
+     - n/a
+     - route-4.rst
+   * - top-d
+     - top
+     - d79d6e0
+     - the clock tree; repair took the repeaters off long nets; global routing stopped
+     - -334.4 (after the tree and repair)
+     - -133,599
+     - +2.5
+     - 0 after the first routing
+     - n/a
+     - 73% of the core with the partitions
+     - route-4.rst
+   * - top-e
+     - top
+     - 67eba46
+     - detailed routing, stopped in its second pass
+     - -49.4 (global route, after repair)
+     - -601
+     - -39.3
+     - 0 after the first routing
+     - 108,227 markers after the first pass
+     - 73% of the core with the partitions
+     - route-4.rst

@@ -8,20 +8,23 @@ for 900 MHz, as eight copies of one hardened partition (`wge_partition`, six SRA
 around a top level (`wge_top`) that parses the inbound stream, broadcasts the gradients,
 moves queued rows from busy partitions to idle ones and sends the results out.
 
-![Routed partition](runs/pictures/wge_partition-route-2.png)
+![Routed partition](runs/pictures/wge_partition-route-4.png)
 
-The routed partition (run route-2, commit 6a21ce2, its GDS drawn in KLayout): six SRAMs along the north
-edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-top-b-cts.png` shows the top of run top-b after its clock tree.
+The routed partition (run route-4, flow of commit 67f5cf2, its GDS drawn in KLayout): six SRAMs
+along the north edge in facing pairs, the logic below them, pins on the south edge.
+`runs/pictures/wge_top-top-e-cts.png` shows the top of run top-e after its clock tree: eight
+partitions around the 81 um spine, the write-back's slot registers at its east end.
 
-**Status: not signed off.** The RTL was frozen at a3bba6e and changed twice since, in the top
-only (454ca76 and 9f5a85e), for the timing misses named in runs/route-2.rst and
-runs/route-3.rst. The partition is routed to GDS with its hand-off views, and its whole
-`signoff run` (route-2) ends OPEN on one check: 3 pins over the slew limit, listed in
-`signoff/pending`. The top has a balanced clock tree and met hold after repair, but misses
-setup by 90.4 ps on out_ready. Global routing overflowed at the write-back's end and, with
-lower layer adjustments too, had not cleared it after 49 extra iterations, so the top has no
-routed database or sign-off run yet (runs/route-3.rst).
+**Status: not signed off.** The RTL was frozen at a3bba6e and changed three times since, in
+the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses named in runs/route-2.rst,
+runs/route-3.rst and runs/route-4.rst. The partition is routed to GDS with its hand-off views,
+and its whole `signoff run` (route-4) fails on one check, electrical: scan_in[0] has no port
+buffer and 2 pins are over the slew limit, both listed in `signoff/pending`. An ECO change for
+both (8db7371) was tried on a copy and cleared them, but moved a leaf clock net and missed hold
+at FF by 4.5 ps, so it has not been taken into the partition of record. The top now routes
+globally without overflow on a taller spine (81.27 um), misses setup by 49.4 ps and hold by
+39.3 ps at global routing, and its detailed routing with the layer adjustments of route-3 was
+stopped at 108,227 markers. It has no routed database or sign-off run yet (runs/route-4.rst).
 
 ## Targets and results
 
@@ -29,21 +32,21 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +9.1 ps (whole sign-off run of the route-2 database); top -90.4 ps after its clock tree and repair, placement estimate | runs/route-3.rst; partition 6a21ce2, top 769d683 (top-b) |
-| hold at SS and FF | met | partition +7.2 ps (whole sign-off run, route-2 database); top +7.1 ps at the clock tree with 3,164 hold buffers | runs/route-3.rst, top-b |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with 769d683) and on the top's placed netlist of place-3 (before the RTL change of 9f5a85e) | bench workload; `scripts/netlist_throughput.sh` on place-3 |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +3.1 ps (whole sign-off run); top -49.4 ps at global routing after repair (inbound stream, out_ready and a steal request) | runs/route-4.rst; partition route-4 (67f5cf2), top top-e (67eba46) |
+| hold at SS and FF | met | partition +6.2 ps (whole sign-off run); top -39.3 ps at global routing after repair | runs/route-4.rst, route-4 and top-e |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with d79d6e0) and on the top's placed netlist of place-3 (before the RTL changes of 9f5a85e and d79d6e0) | bench workload; `scripts/netlist_throughput.sh` on place-3 |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
-| partition size | about 25,000 cells | 53,957 cells and 7,942 flops synthesized, 58,434 cells routed | route-1 |
-| top size | about 16,000 cells | 33,962 cells, 10,259 flops synthesized | place-3 |
+| partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,648 cells routed | route-4 |
+| top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
-| channels between partitions | at most 12 um | 10.002 um, spine 56.3 um between the partition rows (`make check-floorplan-top`) | top-b, 769d683 |
-| withdrawn cells | none at either level | none in either netlist, placed database or the routed partition | `make audit`, route-1 |
-| SLVT share | at most 35% | partition 0.3% routed, top 0.2% placed | `make audit`, route-1 and place-3 |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-2 database |
-| partition clock tree | SRAM clock pins on the register tree | mean insertion 296.9 ps at SS, skew 74.4 ps, 28.3 ps at the port registers | `scripts/clock_report.sh`, route-1 |
-| top clock tree | balanced to the partitions' registers | 253 branches padded to within 9.4 ps of each other at SS (1,396 pads), the top's registers within 1.8 ps of the partitions' mean (placement estimate) | runs/route-3.rst, top-b |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 9b9e588 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/mutants-2.rst |
+| channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition or the top's tree database | `scripts/audit_cells.py`, route-4 and top-e |
+| SLVT share | at most 35% | partition 0.3% routed, top 2.0% after its tree | `scripts/audit_cells.py`, route-4 and top-e |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-4 |
+| partition clock tree | SRAM clock pins on the register tree | mean insertion 296.8 ps at SS, skew 76.5 ps, 53.7 ps at the port registers | `scripts/clock_report.sh`, route-4 |
+| top clock tree | balanced to the partitions' registers | 261 branches padded to within 6.9 ps of each other at SS (1,354 pads), the top's registers within 4.5 ps of the partitions' mean at 975 ps (placement estimate) | runs/route-4.rst, top-e |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, d79d6e0 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (one new survivor in the draw of d79d6e0) | runs/route-4.rst |
 
 The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
 8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
