@@ -950,3 +950,7 @@ Open points
   positions past 255) and then a good tile, which comes out exact; that is one case, not a
   proof that the RTL never hangs.
 * The 8-cycle steal bound is counted in the RTL's stages but not measured by the bench.
+* The top's clock tree is balanced on placement estimates, with clock wires taken at M5's
+  resistance. After global routing its registers see the clock 140 to 180 ps later, spread
+  over 114 to 210 ps instead of 38, and the partition pins spread over 100 ps (runs record
+  route-4). The balance must be repeated on routed parasitics before the top can close.

@@ -218,3 +218,14 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 108,227 markers after the first pass
      - 73% of the core with the partitions
      - route-4.rst
+   * - top-f
+     - top
+     - b7b9ffb (top-e's tree, the partition's layer adjustments)
+     - global routing; detailed routing running at the time of record
+     - -175.7 (global route, after repair)
+     - -25,060
+     - -36.8
+     - 0 after the first routing
+     - n/a
+     - 73% of the core with the partitions
+     - route-4.rst

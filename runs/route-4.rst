@@ -199,6 +199,54 @@ hold repair stacked three HB4xp67 on some inputs (``in_data[209] -> u_ingest.g_e
 -63.4 ps at SS on the tree's database). The cure is less insertion: a clock entry nearer the
 middle of the die, or at least a trunk balance that does not overshoot.
 
+Clock arrival after global routing
+----------------------------------
+
+Global routing with the partition's adjustments (commit b7b9ffb) made timing much worse than
+with the lower ones: -272.6 ps and TNS -160,878 ps after the first routing, against -150.1 ps
+and -47,543 ps, and -173.3 ps after repair (out_ready to ``u_writeback.sent_reg``). The
+tree had been balanced on placement estimates, with clock wires taken at M5's resistance, while
+the router puts clock nets on any layer from M2 to M7. We measured the mean clock arrival at
+SS on top-e's tree database, once on placement estimates and once after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - top registers, mean (p10 to p90)
+     - partition clock pins
+   * - placement, clock wires as M5
+     - 980.9 (962.8 to 1000.8)
+     - 712.5 to 714.1
+   * - global route, adjustments of route-3
+     - 1,123.7 (1,075.1 to 1,189.1)
+     - 789.4 to 904.3
+   * - global route, partition's adjustments
+     - 1,163.2 (1,076.7 to 1,287.3)
+     - 893.4 to 994.8
+
+The stage itself (top-f) ended at -175.7 ps setup, TNS -25,060 ps and -36.8 ps hold after
+repair, and went on into detailed routing, which was still running when this record was
+written.
+
+So the routed tree is 140 to 180 ps slower than the one that was balanced, its registers spread
+over 114 to 210 ps instead of 38, and the eight partition pins over 100 ps. Every path between
+a partition and the top and most paths inside the top see that skew, which explains the TNS.
+The tree must be routed on the layers that its balance assumes. Keeping the clock nets on M4 to
+M7 in the same probe brought the register mean to 1,059.7 ps but left the partition pins 737.0
+to 886.4 ps apart, so a layer range alone does not restore the balance. The next pass should
+balance the tree again on routed parasitics, before repair at global routing, and bring the
+insertion down with a clock entry nearer the middle of the die.
+
+Throughput on the top's netlist
+-------------------------------
+
+``scripts/netlist_throughput.sh`` on the netlist written from top-e's tree database (taps left
+out), the partitions as RTL: the workload takes 16,523 cycles on the netlist and on the RTL.
+The audit (``scripts/audit_cells.py``) found no withdrawn cell in either level's netlist, placed
+database, the routed partition or top-e's tree database; the SLVT share is 0.3% in the routed
+partition and 2.0% in the top after its tree.
+
 Mutants
 -------
 

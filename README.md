@@ -22,9 +22,11 @@ and its whole `signoff run` (route-4) fails on one check, electrical: scan_in[0]
 buffer and 2 pins are over the slew limit, both listed in `signoff/pending`. An ECO change for
 both (8db7371) was tried on a copy and cleared them, but moved a leaf clock net and missed hold
 at FF by 4.5 ps, so it has not been taken into the partition of record. The top now routes
-globally without overflow on a taller spine (81.27 um), misses setup by 49.4 ps and hold by
-39.3 ps at global routing, and its detailed routing with the layer adjustments of route-3 was
-stopped at 108,227 markers. It has no routed database or sign-off run yet (runs/route-4.rst).
+globally without overflow on a taller spine (81.27 um). Its detailed routing with the layer
+adjustments of route-3 was stopped at 108,227 markers; with the partition's adjustments it
+misses setup by 175.7 ps and hold by 36.8 ps at global routing, because the routed clock tree
+is 140 to 180 ps slower and far less balanced than the placement estimates that it was built on.
+The top has no routed database or sign-off run yet (runs/route-4.rst).
 
 ## Targets and results
 
@@ -32,9 +34,9 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +3.1 ps (whole sign-off run); top -49.4 ps at global routing after repair (inbound stream, out_ready and a steal request) | runs/route-4.rst; partition route-4 (67f5cf2), top top-e (67eba46) |
-| hold at SS and FF | met | partition +6.2 ps (whole sign-off run); top -39.3 ps at global routing after repair | runs/route-4.rst, route-4 and top-e |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with d79d6e0) and on the top's placed netlist of place-3 (before the RTL changes of 9f5a85e and d79d6e0) | bench workload; `scripts/netlist_throughput.sh` on place-3 |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +3.1 ps (whole sign-off run); top -49.4 ps (top-e) and -175.7 ps (top-f) at global routing after repair | runs/route-4.rst; partition route-4 (67f5cf2), top top-e (67eba46), top-f (b7b9ffb) |
+| hold at SS and FF | met | partition +6.2 ps (whole sign-off run); top -39.3 ps (top-e) and -36.8 ps (top-f) at global routing after repair | runs/route-4.rst |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with d79d6e0) and on the top's netlist after its clock tree (top-e) | bench workload; `scripts/netlist_throughput.sh` on top-e's tree database |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,648 cells routed | route-4 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
@@ -106,7 +108,6 @@ of its inputs' content and reruns only when that key changes.
 - With random start values, an assertion in `wge_row_control.sv` fires before reset has
   acted in the project's own Verilator runs of the netlist. The sign-off command's gate
   simulation of the partition passed all 20 of its runs (route-1, and the whole run of route-2).
-- Flat timing, the top's clock report, scan shift, throughput, audit and floorplan check on
-  the routed top have not run, since the top has no routed database yet.
-- The top's throughput on its netlist was last measured on place-3, before the output register
-  became a unit of its own (9f5a85e).
+- Flat timing, the top's clock report, scan shift and floorplan check on the routed top have
+  not run, since the top has no routed database yet. The throughput and the audit ran on the
+  top's database after its clock tree (top-e), not on a routed one.
