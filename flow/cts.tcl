@@ -271,6 +271,7 @@ if {$::env(CTS_BRANCH_TOLERANCE) ne ""} {
         estimate_parasitics -placement
     }
     puts "cts: $pad_count branch pad buffers"
+    set branch_pad_delay $per_pad
 }
 
 # Block trunk: from the clock port, repeaters at most TRUNK_SEGMENT apart to the middle of the
@@ -402,7 +403,10 @@ if {[llength $trunk_roots]} {
     }
     lassign [lindex $trunk_roots 0] port root location
     set trunk_head $root
-    set per_pad 0
+    # One pad's delay, as the branch balance measured it with the same buffer. Measured from the
+    # first trunk rounds instead, it read 6.6 ps, since the first pad at the port also unloads the
+    # port's net; the next round then put five pads on the blocks' side and overshot by 92 ps.
+    set per_pad [expr {[info exists branch_pad_delay] ? $branch_pad_delay : 0}]
     for {set round 0} {1} {incr round} {
         lassign [side_arrivals $block_corner] registers pins
         set gap [expr {$registers - ($pins + $block_mean)}]
@@ -410,7 +414,7 @@ if {[llength $trunk_roots]} {
             $block_corner [expr {$registers * 1e12}] [expr {$pins * 1e12}] [expr {($pins + $block_mean) * 1e12}] [expr {$gap * 1e12}]]
         # One pad's delay, from the side that the last round padded. The first pad also takes
         # load off the port's net, which speeds up both sides, so its round is not counted.
-        if {$round > 1} {
+        if {$round > 1 && ![info exists branch_pad_delay]} {
             set moved [expr {$padded eq "blocks" ? $pins - $pins_before : $registers - $registers_before}]
             set per_pad [expr {abs($moved) / $count}]
             if {$per_pad < 1e-12} {
@@ -418,12 +422,12 @@ if {[llength $trunk_roots]} {
                 exit 1
             }
         }
-        if {abs($gap) < $::env(CTS_BALANCE_TOLERANCE) * 1e-12 || ($round > 1 && abs($gap) < $per_pad / 2)} break
+        if {abs($gap) < $::env(CTS_BALANCE_TOLERANCE) * 1e-12 || ($per_pad > 0 && abs($gap) < $per_pad / 2)} break
         if {$round == 8} {
             puts "FLOW-ERROR: the clock sides are still [format %.1f [expr {$gap * 1e12}]] ps apart after $round rounds of pads"
             exit 1
         }
-        set count [expr {$round < 2 ? 1 : max(1, int(round(abs($gap) / $per_pad)))}]
+        set count [expr {$per_pad > 0 ? max(1, int(round(abs($gap) / $per_pad))) : 1}]
         # Block pads go just ahead of the trunk's root; register pads between the port and
         # everything on its net but the head of the trunk.
         set port_net [$port getNet]
