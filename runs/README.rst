@@ -221,10 +221,21 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-f
      - top
      - b7b9ffb (top-e's tree, the partition's layer adjustments)
-     - global routing; detailed routing running at the time of record
+     - global routing; detailed routing stopped in its first pass (28,047 markers at 40%)
      - -175.7 (global route, after repair)
      - -25,060
      - -36.8
+     - 0 after the first routing
+     - n/a
+     - 73% of the core with the partitions
+     - route-4.rst
+   * - top-g
+     - top
+     - 75f0d44 (top-e's placement, scratch build)
+     - global routing, stopped before detailed routing
+     - -137.0 (global route, after repair); -1.3 after the tree
+     - -13,174
+     - -10.2
      - 0 after the first routing
      - n/a
      - 73% of the core with the partitions

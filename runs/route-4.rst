@@ -226,8 +226,9 @@ SS on top-e's tree database, once on placement estimates and once after global r
      - 893.4 to 994.8
 
 The stage itself (top-f) ended at -175.7 ps setup, TNS -25,060 ps and -36.8 ps hold after
-repair, and went on into detailed routing, which was still running when this record was
-written.
+repair, and went on into detailed routing. Its first pass had 28,047 markers at 40% (top-e had
+39,301 there); we stopped it at that point, since the tree has to be balanced again before the
+top's routing can close.
 
 So the routed tree is 140 to 180 ps slower than the one that was balanced, its registers spread
 over 114 to 210 ps instead of 38, and the eight partition pins over 100 ps. Every path between
@@ -237,6 +238,52 @@ M7 in the same probe brought the register mean to 1,059.7 ps but left the partit
 to 886.4 ps apart, so a layer range alone does not restore the balance. The next pass should
 balance the tree again on routed parasitics, before repair at global routing, and bring the
 insertion down with a clock entry nearer the middle of the die.
+
+Trunk balance
+-------------
+
+Commit 75f0d44 counts the trunk's pads with the pad delay that the branch balance measured
+(24.3 ps) and stops when the gap is under half a pad. On top-e's placement (run top-g, scratch
+build, eight threads) the first gap of 5.9 ps then ended the balance with no trunk pads, and
+the registers stayed at 873.6 ps of insertion instead of 975.4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree and repair
+     - top-e (67eba46)
+     - top-g (75f0d44)
+   * - register insertion, SS (ps)
+     - 975.4
+     - 873.6
+   * - trunk pads
+     - 11
+     - 0
+   * - WNS (ps)
+     - -31.8
+     - -1.3
+   * - TNS (ps)
+     - -672
+     - -3
+   * - hold (ps)
+     - -88.6
+     - -29.1
+
+What is left at the tree is the inbound stream (``in_valid`` and ``in_data`` to the ingest
+entries, -1.3 ps, with hold buffers in the path) and hold on the same ports. Global routing of
+top-g still moved the clock: -221.4 ps and -176.9 ps hold after its first routing, and -137.0 ps,
+TNS -13,174 ps and -10.2 ps hold after repair (top-f: -175.7 ps, -25,060 ps and -36.8 ps). Its
+worst paths after repair::
+
+    slack     levels bufs  cell_ps  wire_ps  start -> end
+    -136.9    4      3     189      229      out_ready -> u_writeback.sent_reg
+    -106.4    14     5     370      19       in_data[206] -> u_ingest.in_ready_reg
+    -91.9     6      3     198      152      out_ready -> u_writeback.output_full[1]_reg
+
+The read side of the new output stage stands where the output select pulls it, about 200 um
+from the out_ready pin, so out_ready still crosses the write-back on a wire. Placing those few
+flops beside the pin, with the select's drive copied for the output registers, is the next
+change there.
 
 Throughput on the top's netlist
 -------------------------------

@@ -26,6 +26,8 @@ globally without overflow on a taller spine (81.27 um). Its detailed routing wit
 adjustments of route-3 was stopped at 108,227 markers; with the partition's adjustments it
 misses setup by 175.7 ps and hold by 36.8 ps at global routing, because the routed clock tree
 is 140 to 180 ps slower and far less balanced than the placement estimates that it was built on.
+With the trunk balance of 75f0d44 the tree has 100 ps less insertion and met setup within
+1.3 ps after repair, and global routing ends at -137.0 ps and -10.2 ps hold (top-g).
 The top has no routed database or sign-off run yet (runs/route-4.rst).
 
 ## Targets and results
@@ -34,8 +36,8 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +3.1 ps (whole sign-off run); top -49.4 ps (top-e) and -175.7 ps (top-f) at global routing after repair | runs/route-4.rst; partition route-4 (67f5cf2), top top-e (67eba46), top-f (b7b9ffb) |
-| hold at SS and FF | met | partition +6.2 ps (whole sign-off run); top -39.3 ps (top-e) and -36.8 ps (top-f) at global routing after repair | runs/route-4.rst |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +3.1 ps (whole sign-off run); top -137.0 ps at global routing after repair (out_ready), -1.3 ps after the tree | runs/route-4.rst; partition route-4 (67f5cf2), top top-g (75f0d44) |
+| hold at SS and FF | met | partition +6.2 ps (whole sign-off run); top -10.2 ps at global routing after repair | runs/route-4.rst, route-4 and top-g |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with d79d6e0) and on the top's netlist after its clock tree (top-e) | bench workload; `scripts/netlist_throughput.sh` on top-e's tree database |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,648 cells routed | route-4 |
@@ -46,7 +48,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | SLVT share | at most 35% | partition 0.3% routed, top 2.0% after its tree | `scripts/audit_cells.py`, route-4 and top-e |
 | static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-4 |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 296.8 ps at SS, skew 76.5 ps, 53.7 ps at the port registers | `scripts/clock_report.sh`, route-4 |
-| top clock tree | balanced to the partitions' registers | 261 branches padded to within 6.9 ps of each other at SS (1,354 pads), the top's registers within 4.5 ps of the partitions' mean at 975 ps (placement estimate) | runs/route-4.rst, top-e |
+| top clock tree | balanced to the partitions' registers | 261 branches padded to within 6.9 ps of each other at SS (1,354 pads), the top's registers within 5.9 ps of the partitions' mean at 873.6 ps (placement estimate); 140 to 180 ps later and unbalanced after global routing | runs/route-4.rst, top-g and top-e |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, d79d6e0 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (one new survivor in the draw of d79d6e0) | runs/route-4.rst |
 
