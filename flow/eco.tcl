@@ -208,15 +208,28 @@ puts "eco: [dict size $changed_cells] cells new, moved or resized; $rerouted net
 # A new cell can take the access point of a pin next to it on a net that kept its wires, and the
 # router then stops (DRT-1231, u_decoder.read_word[1]_reg/SE in the partition). The nets of every
 # cell within a ring around a changed cell lose their wires too, and a wider ring on a second try.
+# Clock nets keep theirs: repair timed hold on the clock tree's routed wires, and a new route of
+# clknet_4_15__leaf_clk_core_regs in the partition came 11 ps later at an SRAM and missed hold at FF.
 set bin_size 10000
 set bins {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
 }
+
+# Clock by sig type or by a clock pin
+proc is_clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 proc clear_ring {ring} {
     global block bins bin_size changed_cells
     set cleared 0
+    set clocks_kept 0
     set seen {}
     dict for {name flag} $changed_cells {
         set box [[$block findInst $name] getBBox]
@@ -234,16 +247,19 @@ proc clear_ring {ring} {
                         set net [$iterm getNet]
                         if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} continue
                         dict set seen [$net getName] 1
-                        if {[$net getWire] ne "NULL"} {
-                            odb::dbWire_destroy [$net getWire]
-                            incr cleared
+                        if {[$net getWire] eq "NULL"} continue
+                        if {[is_clock_net $net]} {
+                            incr clocks_kept
+                            continue
                         }
+                        odb::dbWire_destroy [$net getWire]
+                        incr cleared
                     }
                 }
             }
         }
     }
-    puts "eco: $cleared more nets lose their wires within [expr {$ring / 1000.0}] um of a changed cell"
+    puts "eco: $cleared more nets lose their wires within [expr {$ring / 1000.0}] um of a changed cell; $clocks_kept clock nets keep theirs"
 }
 clear_ring 1000
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
