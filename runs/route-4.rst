@@ -69,9 +69,33 @@ on its final database (``--only electrical,timing``):
 The new hold miss is not on a changed path. The ECO clears the wires of every net within 1 um of
 a changed cell, and one of them was the leaf clock net of ``u_psum.u_psum0.u_ram``
 (``clknet_4_15__leaf_clk_core_regs``). Its new route delays the SRAM's clock by 11 ps at FF,
-and the ECO timed hold on the old clock wires. Keeping clock nets out of that ring, or
-repairing hold again after the ECO's routing, is the next change; neither has been tried. The
-partition of record is therefore still the route-4 database with its two misses.
+and the ECO timed hold on the old clock wires. Commit 05b4a03 keeps clock nets out of that
+ring (220 clock nets kept their wires, 8,501 others were cleared). A second trial on a fresh
+copy of the same detailed route routed the ECO in 29 minutes (14,323 markers after the first
+pass, none after the fourth) and passed sign-off's electrical and timing checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, func (ps)
+     - hold (ps)
+   * - SS
+     - +5.8
+     - +21.7
+   * - TT
+     - +140.2
+     - +17.1
+   * - FF
+     - +189.0
+     - +4.8
+
+Slew is at most 314.4 ps, no port meets logic without a buffer, and only the three rows of
+``signoff/pending`` failed, since nothing fails under them any more. The detailed router
+still redrew 20 of the 491 clock nets while it cleared its markers, so the ECO cannot promise
+untouched clock wires. The other sign-off checks were not run on that copy, and the partition
+of record is still the route-4 database with its two misses; the next build of the partition
+takes both ECO changes from the start.
 
 The project's own checks on the routed partition:
 
