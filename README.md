@@ -19,9 +19,10 @@ partitions around the 81 um spine, the write-back's slot registers at its east e
 the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses named in runs/route-2.rst,
 runs/route-3.rst and runs/route-4.rst. The partition is routed to GDS with its hand-off views,
 and its whole `signoff run` (route-4) fails on one check, electrical: scan_in[0] has no port
-buffer and 2 pins are over the slew limit, both listed in `signoff/pending`. An ECO change for
-both (8db7371) was tried on a copy and cleared them, but moved a leaf clock net and missed hold
-at FF by 4.5 ps, so it has not been taken into the partition of record. The top now routes
+buffer and 2 pins are over the slew limit, both listed in `signoff/pending`. The ECO changes of
+8db7371 and 05b4a03 cleared both on a copy of the same detailed route, and that copy passed
+sign-off's electrical and timing checks (setup +5.8 ps, hold +4.8 ps); the other checks were not
+run on it, and the partition of record has not been rebuilt with them yet. The top now routes
 globally without overflow on a taller spine (81.27 um). Its detailed routing with the layer
 adjustments of route-3 was stopped at 108,227 markers; with the partition's adjustments it
 misses setup by 175.7 ps and hold by 36.8 ps at global routing, because the routed clock tree
