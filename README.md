@@ -27,7 +27,7 @@ globally without overflow on a taller spine (81.27 um). Its detailed routing wit
 adjustments of route-3 was stopped at 108,227 markers; with the partition's adjustments it
 misses setup by 175.7 ps and hold by 36.8 ps at global routing, because the routed clock tree
 is 140 to 180 ps slower and far less balanced than the placement estimates that it was built on.
-With the trunk balance of 75f0d44 the tree has 100 ps less insertion and met setup within
+With the trunk balance of 75f0d44 the tree has 100 ps less insertion and misses setup by only
 1.3 ps after repair, and global routing ends at -137.0 ps and -10.2 ps hold (top-g).
 The top has no routed database or sign-off run yet (runs/route-4.rst).
 
