@@ -5,6 +5,15 @@ read_timing
 
 set block [ord::get_db_block]
 
+# Pad buffers balance the tree on placement estimates
+source flow/clock_balance.tcl
+set pad_prefix pad
+proc balance_begin {} {}
+proc balance_end {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
 # registers. Their clock pins leave the clock net here and join the register tree afterwards.
 set macro_clocks {}
@@ -63,14 +72,6 @@ proc leaf_drivers {net} {
         }
     }
     return $found
-}
-
-# The instance pin that drives a net, or nothing
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
 }
 
 # Where a clock net comes from: its port, and the clock gates on the way
@@ -148,130 +149,12 @@ foreach entry $macro_clocks {
     incr count
 }
 
-# Clock buffers in series ahead of the given loads, beside them
-set pad_count 0
-set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
-proc pad {loads input count location} {
-    global block pad_master pad_count
-    lassign $location x y
-    set net $input
-    set created {}
-    for {set step 0} {$step < $count} {incr step} {
-        set buffer [odb::dbInst_create $block $pad_master "clkbuf_pad_$pad_count"]
-        set output [odb::dbNet_create $block "clknet_pad_$pad_count"]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set net $output
-        lappend created $buffer
-        incr pad_count
-    }
-    foreach iterm $loads { $iterm connect $net }
-    return $created
-}
-
-# Branch balance. The tree builder balances the branches behind clock gates against the ungated
-# tree only coarsely: on the top they were up to 170 ps apart, while each gate's registers lay
-# within 10 ps of each other. Each gate gets pad buffers ahead of its clock pin, and each leaf
-# of the ungated tree ahead of its leaf buffer, until the mean arrival of its registers at the
-# setup corner is within CTS_BRANCH_TOLERANCE (ps) of the latest of its clock.
-proc branch_unit {iterm} {
-    set net [$iterm getNet]
-    set unit ""
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} { return [list $inst CLK] }
-        if {![regexp {^(BUF|INV|CKINV)} $master]} break
-        if {$unit eq ""} { set unit [list $inst A] }
-        set net [[$inst findITerm A] getNet]
-    }
-    return $unit
-}
-
-proc unit_arrivals {corner} {
-    global block
-    set arrival {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            dict set arrival [string map {\\ {}} [get_full_name $pin]] [list $clock [dict get $corners $corner]]
-        }
-    }
-    set sums {}
-    foreach inst [$block getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-        set key [string map {\\ {}} "[$inst getName]/CLK"]
-        if {![dict exists $arrival $key]} continue
-        set unit [branch_unit $clock_pin]
-        if {$unit eq ""} continue
-        lassign [dict get $arrival $key] clock time
-        dict lappend sums [list {*}$unit $clock] $time
-    }
-    dict map {unit times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
-}
-
 if {$::env(CTS_BRANCH_TOLERANCE) ne ""} {
-    set tolerance [expr {$::env(CTS_BRANCH_TOLERANCE) * 1e-12}]
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     estimate_parasitics -placement
     # The setup corner, the first that read_timing defines
-    set corner SS
-    set per_pad 20e-12
-    set padded_units {}
-    for {set round 0} {1} {incr round} {
-        set means [unit_arrivals $corner]
-        # The latest branch of each clock, found once
-        if {$round == 0} {
-            set targets {}
-            dict for {unit mean} $means {
-                set clock [lindex $unit 2]
-                if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} { dict set targets $clock $mean }
-            }
-        } else {
-            # One pad's delay, from what the last round's pads moved
-            set moves {}
-            dict for {unit count} $padded_units {
-                lappend moves [expr {([dict get $means $unit] - [dict get $before $unit]) / $count}]
-            }
-            set per_pad [lindex [lsort -real $moves] [expr {[llength $moves] / 2}]]
-            if {$per_pad < 1e-12} {
-                puts "FLOW-ERROR: branch pads moved the clock arrival by nothing"
-                exit 1
-            }
-        }
-        set early [dict filter $means script {unit mean} { expr {[dict get $targets [lindex $unit 2]] - $mean > $tolerance} }]
-        dict for {clock target} $targets {
-            set own [dict filter $means script {unit mean} { expr {[lindex $unit 2] eq $clock} }]
-            puts [format "cts: %s, %s, %d branches, latest at %.1f ps, %.1f ps spread" $corner $clock [dict size $own] \
-                [expr {$target * 1e12}] [expr {($target - [tcl::mathfunc::min {*}[dict values $own]]) * 1e12}]]
-        }
-        puts [format "cts: %d branches early by over %s ps, %.1f ps a pad" [dict size $early] $::env(CTS_BRANCH_TOLERANCE) [expr {$per_pad * 1e12}]]
-        if {![dict size $early]} break
-        if {$round == 4} {
-            puts "FLOW-ERROR: [dict size $early] clock branches still early after $round rounds of pads"
-            exit 1
-        }
-        set padded_units {}
-        dict for {unit mean} $early {
-            lassign $unit inst pin_name
-            set count [expr {max(1, int(([dict get $targets [lindex $unit 2]] - $mean) / $per_pad))}]
-            set iterm [$inst findITerm $pin_name]
-            lassign [$inst getLocation] x y
-            pad [list $iterm] [$iterm getNet] $count [list $x $y]
-            dict set padded_units $unit $count
-        }
-        set before $means
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts "cts: $pad_count branch pad buffers"
-    set branch_pad_delay $per_pad
+    set branch_pad_delay [balance_branches cts SS [expr {$::env(CTS_BRANCH_TOLERANCE) * 1e-12}] 1]
 }
 
 # Block trunk: from the clock port, repeaters at most TRUNK_SEGMENT apart to the middle of the
@@ -372,80 +255,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# The block's registers see the trunk's arrival at its pin plus the block's own mean insertion,
-# from its view. The side that is early gets pad buffers at its root, next to the port, until the
-# mean arrivals of this level's registers and of the block's registers agree.
-proc side_arrivals {corner} {
-    global block_clocks
-    set registers {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins { lappend registers [dict get $corners $corner] }
-    }
-    set pins {}
-    foreach entry $block_clocks {
-        set net [[lindex $entry 1] getNet]
-        set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-            lappend pins [dict get $corners $corner]
-        }
-    }
-    list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
-}
-
+# The side balance of the trunk against this level's registers
 if {[llength $trunk_roots]} {
-    set branch_pads $pad_count
-    set stream [open $::env(BLOCK_CLOCK)]
-    lassign [read $stream] block_clock block_corner block_mean
-    close $stream
     if {[llength $trunk_roots] > 1} {
         puts "FLOW-ERROR: block clock pins on [llength $trunk_roots] clocks; the balance handles one"
         exit 1
     }
     lassign [lindex $trunk_roots 0] port root location
-    set trunk_head $root
     # One pad's delay, as the branch balance measured it with the same buffer. Measured from the
     # first trunk rounds instead, it read 6.6 ps, since the first pad at the port also unloads the
     # port's net; the next round then put five pads on the blocks' side and overshot by 92 ps.
     set per_pad [expr {[info exists branch_pad_delay] ? $branch_pad_delay : 0}]
-    for {set round 0} {1} {incr round} {
-        lassign [side_arrivals $block_corner] registers pins
-        set gap [expr {$registers - ($pins + $block_mean)}]
-        puts [format "cts: %s, registers at %.1f ps, block pins at %.1f ps and their registers at %.1f ps, gap %.1f ps" \
-            $block_corner [expr {$registers * 1e12}] [expr {$pins * 1e12}] [expr {($pins + $block_mean) * 1e12}] [expr {$gap * 1e12}]]
-        # One pad's delay, from the side that the last round padded. The first pad also takes
-        # load off the port's net, which speeds up both sides, so its round is not counted.
-        if {$round > 1 && ![info exists branch_pad_delay]} {
-            set moved [expr {$padded eq "blocks" ? $pins - $pins_before : $registers - $registers_before}]
-            set per_pad [expr {abs($moved) / $count}]
-            if {$per_pad < 1e-12} {
-                puts "FLOW-ERROR: pad buffers moved the clock arrival by nothing"
-                exit 1
-            }
-        }
-        if {abs($gap) < $::env(CTS_BALANCE_TOLERANCE) * 1e-12 || ($per_pad > 0 && abs($gap) < $per_pad / 2)} break
-        if {$round == 8} {
-            puts "FLOW-ERROR: the clock sides are still [format %.1f [expr {$gap * 1e12}]] ps apart after $round rounds of pads"
-            exit 1
-        }
-        set count [expr {$per_pad > 0 ? max(1, int(round(abs($gap) / $per_pad))) : 1}]
-        # Block pads go just ahead of the trunk's root; register pads between the port and
-        # everything on its net but the head of the trunk.
-        set port_net [$port getNet]
-        if {$gap > 0} {
-            set padded blocks
-            set net [[$root findITerm A] getNet]
-            set created [pad [list [$root findITerm A]] $net $count $location]
-            if {$net eq $port_net} { set trunk_head [lindex $created 0] }
-        } else {
-            set padded registers
-            pad [lmap iterm [$port_net getITerms] { if {[$iterm getInst] eq $trunk_head} continue; set iterm }] $port_net $count $location
-        }
-        set pins_before $pins
-        set registers_before $registers
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts "cts: [expr {$pad_count - $branch_pads}] pad buffers"
+    balance_sides cts $port $root $location $root $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
     read_sdc $::env(SDC)
     estimate_parasitics -placement
 }

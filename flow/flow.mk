@@ -53,10 +53,10 @@ STAGE_SETTINGS.floorplan := UTILIZATION ASPECT CORE_MARGIN MACRO_ROW MACRO_HALO 
 STAGE_SETTINGS.pdn := RESERVED_EVERY MACROS
 STAGE_SETTINGS.taps := TAP_CELL TAP_DISTANCE MACRO_HALO MIN_ROW_WIDTH MACROS
 STAGE_SETTINGS.scan := MACROS
-STAGE_SETTINGS.place := PLACE_DENSITY MAX_FANOUT SETUP_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_ORDER SCAN_ENDS SCAN_NOT_LAST MACROS BLOCK_LIBS
+STAGE_SETTINGS.place := PLACE_DENSITY PORT_CELLS PORT_REGION MAX_FANOUT SETUP_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_ORDER SCAN_ENDS SCAN_NOT_LAST MACROS BLOCK_LIBS
 STAGE_SETTINGS.cts := CLOCK_LAYER BLOCK_CLOCK CTS_MACRO_INSERTION CTS_BALANCE_LEVELS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 	TRUNK_BUFFER TRUNK_SEGMENT CTS_PAD_BUFFER CTS_BALANCE_TOLERANCE CTS_BRANCH_TOLERANCE SETUP_MARGIN HOLD_MARGIN SETUP_REPAIR_ITERATIONS MAX_UTILIZATION MACROS BLOCK_LIBS
-STAGE_SETTINGS.groute := CLOCK_LAYER ROUTE_ADJUST MAX_FANOUT SETUP_MARGIN HOLD_MARGIN SETUP_REPAIR_ITERATIONS MAX_UTILIZATION MACROS BLOCK_LIBS
+STAGE_SETTINGS.groute := CLOCK_LAYER ROUTE_ADJUST BLOCK_CLOCK CTS_PAD_BUFFER CTS_BALANCE_TOLERANCE CTS_ROUTED_TOLERANCE CTS_ROUTED_QUANTILE MAX_FANOUT SETUP_MARGIN HOLD_MARGIN SETUP_REPAIR_ITERATIONS MAX_UTILIZATION MACROS BLOCK_LIBS
 STAGE_SETTINGS.droute := DROUTE_ITERATIONS MACROS BLOCK_LIBS
 STAGE_SETTINGS.eco := ECO_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER PORT_BUFFER MAX_FANOUT SETUP_REPAIR_ITERATIONS MAX_UTILIZATION DROUTE_ITERATIONS MACROS BLOCK_LIBS
 STAGE_SETTINGS.final := FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS MACROS BLOCK_LIBS
@@ -94,8 +94,8 @@ $(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
 $(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
 $(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
 $(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
-$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
-$(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
+$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
+$(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1)))
 $(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl $($(1).SDC) $(call block_libs,$(1)))
 $(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/10_eco.odb)

@@ -29,6 +29,58 @@ pin_access
 global_route -congestion_report_file $build/reports/8_groute_congestion.rpt -verbose
 route_figures "after first routing"
 
+# Clock balance on the routed estimates. The tree was balanced on placement estimates, with clock
+# wires at M5's resistance, and the router takes some clock nets round the spine's buses or onto
+# lower layers: in run top-g, trunk nets came out 20 to 60 ps slower and one net of the tree
+# 100 ps, so the top's registers spread over 210 ps instead of 38 and the partitions' clock pins
+# over 100 ps. With CTS_ROUTED_TOLERANCE (ps) set, the tree's branches early against the given
+# quantile of their clock (CTS_ROUTED_QUANTILE), then the block clock pins early against the
+# latest of them, then the side that is early of the two, get pad buffers on the routed estimates.
+if {$::env(CTS_ROUTED_TOLERANCE) ne ""} {
+    source flow/clock_balance.tcl
+    set pad_prefix gpad
+    proc balance_begin {} { global_route -start_incremental }
+    proc balance_end {} {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    set tolerance [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}]
+    estimate_parasitics -global_routing
+    set per_pad [balance_branches groute SS $tolerance 0 $::env(CTS_ROUTED_QUANTILE)]
+
+    # The hardened blocks' clock pins, and the trunk that feeds them from its root buffer (the
+    # tree stage's first trunk buffer) and the pads ahead of it
+    set block_clocks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+            lappend block_clocks [list {} $iterm]
+        }
+    }
+    if {[llength $block_clocks]} {
+        balance_block_pins groute SS $tolerance $per_pad
+        set root [$block findInst clkbuf_trunk_0]
+        if {$root eq "NULL"} {
+            puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
+            exit 1
+        }
+        set head $root
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set net [[$head findITerm A] getNet]
+            if {[llength [$net getBTerms]]} break
+            set head [[net_driver $net] getInst]
+        }
+        set port [lindex [$net getBTerms] 0]
+        balance_sides groute $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
+    }
+    route_figures "after the clock balance"
+    report_clock_skew -setup
+}
+
 # Electrical and timing repair on the routed estimates, then the routes of what moved
 set_dont_use $::env(FLOW_DONT_USE)
 set_max_fanout $::env(MAX_FANOUT) [current_design]

@@ -9,6 +9,47 @@ set bottom_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
+# Cells held beside an input port (PORT_CELLS, port:pattern,pattern,...): each port's cells stay in
+# a region PORT_REGION um square at the port's edge. On the top, out_ready reaches the write-back's
+# read side in a few gates, but the output select pulled those flops about 200 um from the pin,
+# and the wire cost that path 229 ps (-136.9 ps after global routing in run top-g).
+foreach entry $::env(PORT_CELLS) {
+    set split [string first : $entry]
+    set port_name [string range $entry 0 [expr {$split - 1}]]
+    set patterns [split [string range $entry [expr {$split + 1}] end] ,]
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+        puts "FLOW-ERROR: PORT_CELLS names no port $port_name"
+        exit 1
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set size [expr {int($::env(PORT_REGION) * 1000)}]
+    set x0 [expr {max([$core xMin], min($x, [$core xMax] - $size))}]
+    set y0 [expr {max([$core yMin], min($y - $size / 2, [$core yMax] - $size))}]
+    set region [odb::dbRegion_create $block "port_$port_name"]
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $size}] [expr {$y0 + $size}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region "port_$port_name"]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {!$members} {
+        puts "FLOW-ERROR: no cell matches PORT_CELLS for $port_name"
+        exit 1
+    }
+    puts [format "place: %d cells held within %s um of %s, at (%.1f, %.1f)" $members $::env(PORT_REGION) $port_name \
+        [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
+}
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY)
 

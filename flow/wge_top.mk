@@ -47,6 +47,10 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 wge_top.SDC := constraints/wge_top.func.sdc
 wge_top.PLACE_DENSITY := 0.65
 wge_top.MAX_FANOUT := 64
+# out_ready's flops (the write-back's read pointer, its two full flags and the sent flag) within
+# 30 um of the pin
+wge_top.PORT_CELLS := out_ready:u_writeback.output_full*,u_writeback.output_read_reg,u_writeback.sent_reg
+wge_top.PORT_REGION := 30
 wge_top.SETUP_MARGIN := 0
 # Timing repair counts the partitions into the core's utilization, which they fill to 89%
 wge_top.MAX_UTILIZATION := 96
@@ -67,6 +71,11 @@ wge_top.CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
 wge_top.CTS_BALANCE_TOLERANCE := 5
 # Gated branches and ungated leaves padded to within 10 ps of the latest at SS
 wge_top.CTS_BRANCH_TOLERANCE := 10
+# At global routing, on the routed estimates: branches padded to within 10 ps of the 95th
+# percentile of their clock, block clock pins to within 10 ps of the latest, then the sides
+# balanced again
+wge_top.CTS_ROUTED_TOLERANCE := 10
+wge_top.CTS_ROUTED_QUANTILE := 0.95
 wge_top.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_top.CTS_CLUSTER_SIZE := 20
 wge_top.CTS_CLUSTER_DIAMETER := 50
