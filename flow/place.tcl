@@ -13,6 +13,7 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 # a region PORT_REGION um square at the port's edge. On the top, out_ready reaches the write-back's
 # read side in a few gates, but the output select pulled those flops about 200 um from the pin,
 # and the wire cost that path 229 ps (-136.9 ps after global routing in run top-g).
+set port_regions {}
 foreach entry $::env(PORT_CELLS) {
     set split [string first : $entry]
     set port_name [string range $entry 0 [expr {$split - 1}]]
@@ -28,6 +29,7 @@ foreach entry $::env(PORT_CELLS) {
     set x0 [expr {max([$core xMin], min($x, [$core xMax] - $size))}]
     set y0 [expr {max([$core yMin], min($y - $size / 2, [$core yMax] - $size))}]
     set region [odb::dbRegion_create $block "port_$port_name"]
+    lappend port_regions $region
     odb::dbBox_create $region $x0 $y0 [expr {$x0 + $size}] [expr {$y0 + $size}]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region "port_$port_name"]
@@ -233,6 +235,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 
 # Legal placement
 detailed_placement
+
+# The port regions go once the cells are legal, since check_placement stops on a region (a vector
+# range error in run top-h). Later legalization moves those cells only locally.
+foreach region $port_regions {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 optimize_mirroring
 check_placement -verbose
 check_supplies
