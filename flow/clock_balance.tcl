@@ -160,6 +160,8 @@ proc balance_block_pins {tag corner tolerance per_pad} {
     global block_clocks pad_count
     set first_pad $pad_count
     for {set round 0} {1} {incr round} {
+        # Timing brought up to date with the last round's pads
+        sta::worst_slack_cmd max
         set arrivals [lmap entry $block_clocks { tcl::mathfunc::max {*}[block_pin_arrival [lindex $entry 1] $corner] }]
         set latest [tcl::mathfunc::max {*}$arrivals]
         puts [format "%s: %s, block clock pins from %.1f to %.1f ps" $tag $corner [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {$latest * 1e12}]]

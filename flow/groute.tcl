@@ -8,7 +8,11 @@ set block [ord::get_db_block]
 set tech [$block getTech]
 set bottom_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+# Clock nets on CLOCK_ROUTE_LAYERS where set. The tree is balanced with its wires at M5's
+# resistance, and on M2 to M7 the top's registers saw the clock 320 ps later once routed (run
+# top-h, 827 ps after the tree and 1,145 ps at global routing).
+set clock_layers [expr {$::env(CLOCK_ROUTE_LAYERS) eq "" ? "$bottom_layer-$top_layer" : [join $::env(CLOCK_ROUTE_LAYERS) -]}]
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 
 # Capacity held back per layer (LAYER:fraction), for the detailed router's pin access and vias
 foreach entry $::env(ROUTE_ADJUST) {

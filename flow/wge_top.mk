@@ -60,6 +60,8 @@ wge_top.SETUP_REPAIR_ITERATIONS := 150
 
 # Clock tree: LVT buffers, wires estimated on M5
 wge_top.CLOCK_LAYER := M5
+# Clock nets routed on M4 to M7 only, nearer the resistance that the tree is balanced on
+wge_top.CLOCK_ROUTE_LAYERS := M4 M7
 wge_top.CTS_MACRO_INSERTION := 1
 wge_top.CTS_BALANCE_LEVELS := 1
 # Partition trunk: BUFx12 repeaters at most 120 um apart along the spine; LVT pads balance the
