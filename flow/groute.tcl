@@ -83,6 +83,11 @@ if {$::env(CTS_ROUTED_TOLERANCE) ne ""} {
     }
     route_figures "after the clock balance"
     report_clock_skew -setup
+
+    # After the pads' incremental routing, repair_design stopped with EST-0104 (inconsistent
+    # parasitics state) until placement estimates had been made once more
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
 }
 
 # Electrical and timing repair on the routed estimates, then the routes of what moved
