@@ -240,3 +240,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - 73% of the core with the partitions
      - route-4.rst
+   * - route-5
+     - partition
+     - 91e0c6e (tree and global route the same as route-4)
+     - GDS, views and the whole sign-off run: SIGNOFF PASS
+     - +5.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 6,944
+     - route-5.rst
+   * - top-h
+     - top
+     - bb08481 (placement, tree); 6a50f16 (global routing, balance on routed estimates)
+     - global routing; detailed routing started
+     - -16.5 (global route, after repair); -40.7 after the tree
+     - -77.5
+     - -12.6
+     - 0 after the first routing
+     - n/a
+     - 73% of the core with the partitions
+     - route-5.rst

@@ -8,28 +8,21 @@ for 900 MHz, as eight copies of one hardened partition (`wge_partition`, six SRA
 around a top level (`wge_top`) that parses the inbound stream, broadcasts the gradients,
 moves queued rows from busy partitions to idle ones and sends the results out.
 
-![Routed partition](runs/pictures/wge_partition-route-4.png)
+![Routed partition](runs/pictures/wge_partition-route-5.png)
 
-The routed partition (run route-4, flow of commit 67f5cf2, its GDS drawn in KLayout): six SRAMs
+The routed partition (run route-5, commit 91e0c6e, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge.
 `runs/pictures/wge_top-top-e-cts.png` shows the top of run top-e after its clock tree: eight
 partitions around the 81 um spine, the write-back's slot registers at its east end.
 
-**Status: not signed off.** The RTL was frozen at a3bba6e and changed three times since, in
-the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses named in runs/route-2.rst,
-runs/route-3.rst and runs/route-4.rst. The partition is routed to GDS with its hand-off views,
-and its whole `signoff run` (route-4) fails on one check, electrical: scan_in[0] has no port
-buffer and 2 pins are over the slew limit, both listed in `signoff/pending`. The ECO changes of
-8db7371 and 05b4a03 cleared both on a copy of the same detailed route, and that copy passed
-sign-off's electrical and timing checks (setup +5.8 ps, hold +4.8 ps); the other checks were not
-run on it, and the partition of record has not been rebuilt with them yet. The top now routes
-globally without overflow on a taller spine (81.27 um). Its detailed routing with the layer
-adjustments of route-3 was stopped at 108,227 markers; with the partition's adjustments it
-misses setup by 175.7 ps and hold by 36.8 ps at global routing, because the routed clock tree
-is 140 to 180 ps slower and far less balanced than the placement estimates that it was built on.
-With the trunk balance of 75f0d44 the tree has 100 ps less insertion and misses setup by only
-1.3 ps after repair, and global routing ends at -137.0 ps and -10.2 ps hold (top-g).
-The top has no routed database or sign-off run yet (runs/route-4.rst).
+**Status: the partition is signed off; the top is not.** The RTL was frozen at a3bba6e and
+changed three times since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses
+named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition, rebuilt at
+91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold +4.8 ps).
+The top's clock tree is now balanced a second time on routed estimates at global routing, with
+its clock nets on M4 to M7, and global routing ends at -16.5 ps setup, TNS -77.5 ps and
+-12.6 ps hold with no overflow (top-h, against -137.0 ps and TNS -13,174 ps in top-g). The top
+has no routed database or sign-off run yet (runs/route-5.rst).
 
 ## Targets and results
 
@@ -37,19 +30,19 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +3.1 ps (whole sign-off run); top -137.0 ps at global routing after repair (out_ready), -1.3 ps after the tree | runs/route-4.rst; partition route-4 (67f5cf2), top top-g (75f0d44) |
-| hold at SS and FF | met | partition +6.2 ps (whole sign-off run); top -10.2 ps at global routing after repair | runs/route-4.rst, route-4 and top-g |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -16.5 ps at global routing after repair (partition 3 to the column path) | runs/route-5.rst; partition route-5 (91e0c6e), top top-h (6a50f16) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -12.6 ps at global routing after repair | runs/route-5.rst, route-5 and top-h |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with d79d6e0) and on the top's netlist after its clock tree (top-e) | bench workload; `scripts/netlist_throughput.sh` on top-e's tree database |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
-| partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,648 cells routed | route-4 |
+| partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition or the top's tree database | `scripts/audit_cells.py`, route-4 and top-e |
-| SLVT share | at most 35% | partition 0.3% routed, top 2.0% after its tree | `scripts/audit_cells.py`, route-4 and top-e |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-4 |
-| partition clock tree | SRAM clock pins on the register tree | mean insertion 296.8 ps at SS, skew 76.5 ps, 53.7 ps at the port registers | `scripts/clock_report.sh`, route-4 |
-| top clock tree | balanced to the partitions' registers | 261 branches padded to within 6.9 ps of each other at SS (1,354 pads), the top's registers within 5.9 ps of the partitions' mean at 873.6 ps (placement estimate); 140 to 180 ps later and unbalanced after global routing | runs/route-4.rst, top-g and top-e |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's tree database (top-e) | `scripts/audit_cells.py`, route-5 and top-e |
+| SLVT share | at most 35% | partition 0.3% routed (route-5), top 2.0% after its tree (top-e) | `scripts/audit_cells.py`, route-5 and top-e |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-5 |
+| partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
+| top clock tree | balanced to the partitions' registers | on placement estimates 733 pads, sides 0.7 ps apart at 833.9 ps; balanced again on routed estimates at global routing, branches within 10 ps of their 95th percentile (984.5 ps, 674 pads), partition clock pins within 7.9 ps, the sides 5.8 ps apart | runs/route-5.rst, top-h |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, d79d6e0 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (one new survivor in the draw of d79d6e0) | runs/route-4.rst |
 
