@@ -822,6 +822,12 @@ difference. Each case has in.hex (one beat a line, ``{in_last, in_data}``), exp.
      - 1,527
      - even chunks with one partition at 70% in all rows, a different one each time, odd
        chunks all-zero (dropped)
+   * - overlapping
+     - 1
+     - 712
+     - in chunks 1, 4, 7, 10 and 13 every row of partition 0 and the first 4 to 6 rows of
+       partition 1 full with every mask bit set, in the chunk after each the other rows of
+       partition 1 with two values, the other chunks dropped
    * - dense
      - 1
      - 448
@@ -846,11 +852,13 @@ marks the 512th. The runs are:
      - FIGURE tile_cycles, at most 10,000 at 8 lanes and 20,000 below (``+lanes=N`` gives
        the bench the lane count), TILE_CYCLES and exact counters; the activity for power
    * - steal
-     - skewed, small, lopsided, rotating
+     - skewed, small, lopsided, rotating, overlapping
      - steals granted and refused (STEALS, REFUSALS nonzero), exact results, and no steal
        with CTRL.steal_en cleared (on the small tile); then the two lopsided tiles, where
-       several thieves hold rows of one victim, and the two rotating tiles, whose victim
-       moves each chunk
+       several thieves hold rows of one victim, the two rotating tiles, whose victim
+       moves each chunk, and the overlapping tile, where one burst of requests takes
+       partition 1's last rows of one chunk and its first rows of the next, so that it reads
+       lent columns of both activation buffers at once
    * - backtoback
      - backtoback
      - three tiles with no gap, the all-zero row sent as +0, an empty chunk-0 pass, dropped

@@ -295,6 +295,38 @@ def rotating():
     return tiles
 
 
+def overlapping():
+    # Partition 0 lends its full rows to every idle partition at once, so partition 1's full
+    # rows stay queued until those thieves return together, after the light chunk has loaded.
+    # That burst takes partition 1's last rows of the heavy chunk and its first rows of the
+    # light one, so lent columns of both activation buffers are read at once. The number of
+    # full rows sets which thief takes the older lend.
+    generator = random.Random(11)
+    tile = Tile(generator)
+    full_rows = [5, 4, 5, 6, 5]
+    for chunk in range(CHUNKS):
+        base = chunk * POSITIONS
+        group, phase = divmod(chunk, 3)
+        if phase == 0 or group >= len(full_rows):
+            continue
+        split = 8 + full_rows[group]
+
+        # heavy chunk
+        if phase == 1:
+            for sample in range(base, base + POSITIONS):
+                tile.masks[sample] = 0xFF
+                for row in range(split):
+                    tile.activations[sample][row] = generator.choice(FINITE_E4M3)
+            continue
+
+        # light chunk
+        for sample in range(base, base + 2):
+            tile.masks[sample] = 0x01
+            for row in range(split, 16):
+                tile.activations[sample][row] = generator.choice(FINITE_E4M3)
+    return [tile]
+
+
 def dense():
     generator = random.Random(9)
     tile = Tile(generator)
@@ -364,6 +396,7 @@ CASES = [
     ("specials", specials, "NaN, infinities, NaN and infinite partial sums under later passes, explicit zeros against infinities, subnormals, maximum magnitudes, cancellation and rounding order"),
     ("lopsided", lopsided, "partition 0 dense and the others about 2%, tile 1 with chunks 1, 4, 5, 9 and 14 all-zero (dropped)"),
     ("rotating", rotating, "even chunks with one partition at 70% in all rows, a different one each time, and one row of each other partition at 10% to 70%, odd chunks all-zero (dropped)"),
+    ("overlapping", overlapping, "in chunks 1, 4, 7, 10 and 13 every row of partition 0 and the first 4 to 6 rows of partition 1 full with every mask bit set, in the chunk after each the other rows of partition 1 with two values, the other chunks all-zero (dropped)"),
     ("dense", dense, "chunk 0 with every row full and every mask bit set, the other chunks all-zero (dropped)"),
     ("malformed", malformed, "tile 0 with a column of ten words and a column whose positions pass 255 in chunk 0, then a well-formed tile, both 10% density"),
     ("clustered", clustered, "gradient blocks nonzero only for samples 0 to 255, activations 50%"),

@@ -127,3 +127,20 @@ The worst paths after repair are logic paths, not the clock::
     -15.2  10     6     538      145      u_sum_path.read_entry[9]_reg -> g_partition[4].u_partition/xi_sum_data[52]
     -12.8  18     15    664      182      g_partition[3].u_partition/xo_col_thief[1] -> u_column_path.xi_col_data[271]_reg
     -6.3   4      4     455      14       in_data[248] -> u_ingest.g_entry[1].data[248]_reg
+
+Mutants
+-------
+
+The survivor of route-4, ``wge_column_reader.sv:129``, now has a bench case. Read from the
+draw's own mutated netlist, the mutant makes one register, ``entry_parity[3]`` of partition 1,
+copy the parity of partition 1's current lend candidate every cycle, so it shows when thief 3
+reads a lent column of partition 1 while partition 1's candidate has moved to the other chunk.
+The new ``overlapping`` case (``model/gen_cases.py``, run at the end of the steal run) makes
+partition 0 lend full rows to every idle partition at once, so that the thieves come back
+together and take partition 1's last rows of one chunk and its first rows of the next. On the
+RTL the ten bench runs pass; on a hand-made copy of the mutant the steal run fails on the
+overlapping tile (dW row 10, block 0, slot 7) with seeds 1, 2, 3 and 7, and the other nine pass.
+The steal run grows by 10,700 cycles (bench total 30.1 s of simulation). The case relies on the
+scheduler serving the lowest thief first and on equal row lengths, which the bench cannot see
+inside the design, and only partition 1 is the victim. The sign-off command's own mutant check
+was not rerun for this case here.

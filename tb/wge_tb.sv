@@ -815,6 +815,18 @@ module wge_tb;
     if (data == steals)
       error("no steal granted on the rotating case");
     check_counters_exact();
+
+    // partition 1 lends rows of two chunks in one burst of requests
+    load_case("overlapping", tile);
+    steals = data;
+    send_tile(tile, 0);
+    wait_drain(30000);
+    report_tile("overlapping", 7);
+    read_value(ADDR_STEALS, "STEALS", data);
+    $display("bench: STEALS %0d after the overlapping tile", data);
+    if (data == steals)
+      error("no steal granted on the overlapping case");
+    check_counters_exact();
   endtask
 
   // three tiles with no gap
