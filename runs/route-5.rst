@@ -139,7 +139,7 @@ The new ``overlapping`` case (``model/gen_cases.py``, run at the end of the stea
 partition 0 lend full rows to every idle partition at once, so that the thieves come back
 together and take partition 1's last rows of one chunk and its first rows of the next. On the
 RTL the ten bench runs pass; on a hand-made copy of the mutant the steal run fails on the
-overlapping tile (dW row 10, block 0, slot 7) with seeds 1, 2, 3 and 7, and the other nine pass.
+overlapping tile (dW row 10, block 0, slot 7) with the default seed and with seeds 2, 3 and 7, and the other nine pass.
 The steal run grows by 10,700 cycles (bench total 30.1 s of simulation). The case relies on the
 scheduler serving the lowest thief first and on equal row lengths, which the bench cannot see
 inside the design, and only partition 1 is the victim. The sign-off command's own mutant check
