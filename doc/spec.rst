@@ -637,7 +637,9 @@ channels of 12 um give 4 x 186 + 3 x 12 = 780 um, and two rows and a 60 um spine
 The spine carries the long buses on M4 and M6 and the top's cells. Stream ingest and the APB
 registers sit at its west end, with the ``in_``, ``apb_``, clock and reset pins on the
 west edge. The scheduler and the crossbar stages sit at its centre, and the write-back at
-its east end with the ``out_`` pins on the east edge. The scan ports of chains 0, 1, 4, 5 and
+its east end with the ``out_`` pins on the east edge. The write-back's read pointer, its two
+full flags and its sent flag, which out_ready steers, are placed within 30 um of the out_ready
+pin. The scan ports of chains 0, 1, 4, 5 and
 8 are on the west edge and those of chains 2, 3, 6 and 7, which pass the eastern partitions,
 on the east edge (355 and 276 pins). A chain's last hop, from its partition's scan output to
 its scan_out port, is then at most about half the die long. The edge pins
@@ -684,6 +686,13 @@ its leaf buffer, with LVT buffers, until every branch's mean lies within 10 ps o
 The script then compares the mean arrival at the top's registers with the trunk's arrival
 plus the partition's mean insertion, which the partition's slow Liberty view comes with, and adds LVT buffers at
 the root of the earlier side until the two agree within 5 ps.
+
+Routed clock wires do not follow the placement estimate. Some nets go round the spine's buses
+or down to the lower layers, and on the placed top a few trunk and tree nets came out 20 to
+100 ps slower, which spread the registers over 210 ps once globally routed. So the top's clock
+nets are routed on M4 to M7 only, and global routing repeats the balance on its own estimates:
+branches are padded to within 10 ps of the 95th percentile of their clock, the partition pins
+to within 10 ps of the latest, and then the two sides, before any repair at that stage.
 
 clk_apb drives only the APB block at the west end. The core reset pipeline has its first
 register at the west end. Its second stage has a flop of its own for each partition and each
@@ -958,7 +967,5 @@ Open points
   positions past 255) and then a good tile, which comes out exact; that is one case, not a
   proof that the RTL never hangs.
 * The 8-cycle steal bound is counted in the RTL's stages but not measured by the bench.
-* The top's clock tree is balanced on placement estimates, with clock wires taken at M5's
-  resistance. After global routing its registers see the clock 140 to 180 ps later, spread
-  over 114 to 210 ps instead of 38, and the partition pins spread over 100 ps (runs record
-  route-4). The balance must be repeated on routed parasitics before the top can close.
+* The top's clock tree is balanced on global-route estimates, not on the detailed route's
+  extraction. How far the two differ at the top has not been measured yet.
