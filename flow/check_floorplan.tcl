@@ -449,14 +449,16 @@ proc reached {net} {
     return [list $scan_inputs $ports $block_pins]
 }
 
-# A flop's clock port, back through buffers, inverters and clock gates; nets already traced are kept
+# A flop's clock port, back through buffers, inverters and clock gates; nets already traced are kept.
+# The top's routed tree is 32 cells deep from port to flop (tree, clock gate and two rounds of
+# balance pads), so the trace goes up to 128.
 set clock_ports {}
 proc clock_port {net} {
     if {$net eq "NULL"} { return "" }
     if {[dict exists $::clock_ports $net]} { return [dict get $::clock_ports $net] }
     set port ""
     set current $net
-    for {set depth 0} {$depth < 32 && $current ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 128 && $current ne "NULL"} {incr depth} {
         set names [lmap bterm [$current getBTerms] { $bterm getName }]
         if {[llength $names]} {
             set port [lindex $names 0]
