@@ -144,3 +144,31 @@ The steal run grows by 10,700 cycles (bench total 30.1 s of simulation). The cas
 scheduler serving the lowest thief first and on equal row lengths, which the bench cannot see
 inside the design, and only partition 1 is the victim. The sign-off command's own mutant check
 was not rerun for this case here.
+
+Own checks on the top's global-route database
+---------------------------------------------
+
+Run by hand on top-h's ``8_groute.odb``, since the top has no final database yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check (``CHECK_STAGE=8_groute``)
+     - FAIL first: chains 1, 2, 4 and 5 had 2,432 flops "not on clk_core". The check traced a
+       clock back at most 32 cells, and the top's tree is now exactly 32 deep (tree, clock gate,
+       two rounds of pads). With 128 (commit 636308c) it passes: 631 pins on their sides, spine
+       83.3 um with all 62,142 cells, 10,544 scan flops on 9 chains.
+   * - cell audit
+     - PASS, 56,257 cells, SLVT 3.4% (1,400 cells went to SLVT in the setup repair at global
+       routing)
+   * - scan shift (``scripts/scan_shift.py wge_top``)
+     - FAIL first: every chain "loops at net scan_out[p]". Each partition's last scan output
+       drives a net that synthesis named ``scan_out[p]``; the floorplan's port buffers moved
+       the port to a new net, and write_verilog then wrote the old net as the port's own bit.
+       The final stage now renames such nets (eight in the top, none in the partition). On a
+       netlist written with them renamed the check passes: 9 chains, 74,080 flops, longest
+       9,254.
+   * - throughput (``scripts/netlist_throughput.sh``)
+     - PASS, 16,523 cycles on the netlist written from the database, as on the RTL
