@@ -142,8 +142,11 @@ RTL the ten bench runs pass; on a hand-made copy of the mutant the steal run fai
 overlapping tile (dW row 10, block 0, slot 7) with the default seed and with seeds 2, 3 and 7, and the other nine pass.
 The steal run grows by 10,700 cycles (bench total 30.1 s of simulation). The case relies on the
 scheduler serving the lowest thief first and on equal row lengths, which the bench cannot see
-inside the design, and only partition 1 is the victim. The sign-off command's own mutant check
-was not rerun for this case here.
+inside the design, and only partition 1 is the victim. ``signoff run signoff/wge_top.toml --only lock,design,bench,coverage,mutants`` at 71b770c
+(same RTL, so the same draw as route-4): bench 14 of 14, coverage 100%, mutants 28 of 30 (bar
+26, one proved equivalent, one set aside) and 19 of 20 in control logic (bar 14; 18 in
+route-4). The three survivors left are those of mutants-2: ``wge_lane_array.sv:62``,
+``wge_load_sender.sv:135`` and ``wge_row_control.sv:136``, still without a test.
 
 Own checks on the top's global-route database
 ---------------------------------------------
