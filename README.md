@@ -32,19 +32,19 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 |---|---|---|---|
 | clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -16.5 ps at global routing after repair (partition 3 to the column path) | runs/route-5.rst; partition route-5 (91e0c6e), top top-h (6a50f16) |
 | hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -12.6 ps at global routing after repair | runs/route-5.rst, route-5 and top-h |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench with d79d6e0) and on the top's netlist after its clock tree (top-e) | bench workload; `scripts/netlist_throughput.sh` on top-e's tree database |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's netlist after global routing (top-h) | bench workload; `scripts/netlist_throughput.sh` on top-h's global-route database |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's tree database (top-e) | `scripts/audit_cells.py`, route-5 and top-e |
-| SLVT share | at most 35% | partition 0.3% routed (route-5), top 2.0% after its tree (top-e) | `scripts/audit_cells.py`, route-5 and top-e |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's global-route database (top-h) | `scripts/audit_cells.py`, route-5 and top-h |
+| SLVT share | at most 35% | partition 0.3% routed (route-5), top 3.4% after global routing (top-h) | `scripts/audit_cells.py`, route-5 and top-h |
 | static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-5 |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
 | top clock tree | balanced to the partitions' registers | on placement estimates 733 pads, sides 0.7 ps apart at 833.9 ps; balanced again on routed estimates at global routing, branches within 10 ps of their 95th percentile (984.5 ps, 674 pads), partition clock pins within 7.9 ps, the sides 5.8 ps apart | runs/route-5.rst, top-h |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, d79d6e0 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (one new survivor in the draw of d79d6e0) | runs/route-4.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors, no test yet) | runs/route-5.rst, 71b770c |
 
 The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
 8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
