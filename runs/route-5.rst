@@ -175,3 +175,31 @@ Run by hand on top-h's ``8_groute.odb``, since the top has no final database yet
        9,254.
    * - throughput (``scripts/netlist_throughput.sh``)
      - PASS, 16,523 cycles on the netlist written from the database, as on the RTL
+
+Top: detailed routing (top-h)
+-----------------------------
+
+Detailed routing started from top-h's global route at 05:08 with eight threads. Its first pass
+took 60 minutes and left 70,165 markers, mostly end-of-line and short markers on M2 to M4
+(top-e had 108,227 with the route-3 adjustments)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1890      0   1523      0    325      0    164      0
+    EOL                  0   2576      0   1532      0   1275      0    398      0     88      0     26
+    Metal Spacing        6   1590      0   3324      0   2047      0   1455      0   1795      0     82
+    Short                0   5715    362   7203     92   2415    143    898     16    724     18     78
+    eolKeepOut           0  11721      0   4589      0   6855      0   1926      0    882      0     84
+
+A third of the wire is on M2 (495,076 of 1,450,450 um), as at global routing, where M2 carried
+41% of its capacity and M7 3%. A probe on the same database with 0.5 on M2 and 0.35 on M3
+(0.3 and 0.25 in the flow) moved a fifth of M2's demand (891,885 to 699,222) to the layers
+above, most of it to M4, and left 505 overflow after one congestion iteration, where the flow
+allows more. That is the first change to judge at global routing before the next detailed
+route.
+
+The picture of top-h after global routing (``pictures/wge_top-top-h-groute.png``, cells grey,
+flops blue) shows the spine's cells in islands: the crossbar and scheduler at the centre, the
+write-back's slot registers towards the east end, and little between them. The spine's rows are
+11.6% full (floorplan check), but placement packs cells to its target density of 0.65, so the
+islands' wiring crowds M2 and M3. A lower density for the top is the second change to judge at
+global routing.
