@@ -13,7 +13,7 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 The routed partition (run route-5, commit 91e0c6e, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge.
 `runs/pictures/wge_top-top-h-groute.png` shows the top of run top-h after global routing: eight
-partitions around the 83 um spine, the crossbar at its centre, the write-back's slot registers
+partitions around the 81 um spine, the crossbar at its centre, the write-back's slot registers
 towards its east end.
 
 **Status: the partition is signed off; the top is not.** The RTL was frozen at a3bba6e and
