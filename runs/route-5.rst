@@ -54,8 +54,14 @@ registers. Picture: ``pictures/wge_partition-route-5.png``.
 Later commits change scripts that every level runs (place.tcl, cts.tcl, groute.tcl and the new
 clock_balance.tcl) and add settings to their stages, so the partition's stage keys change and
 ``make`` will rebuild it from placement. The new code runs only where a level sets
-PORT_CELLS, CTS_ROUTED_TOLERANCE or CLOCK_ROUTE_LAYERS, which the partition does not, so we
-expect the same database; that rebuild has not been run.
+PORT_CELLS, CTS_ROUTED_TOLERANCE or CLOCK_ROUTE_LAYERS, which the partition does not. We rebuilt
+the partition at 71b770c in a scratch build from its scan database through global routing: the
+placed and tree databases came out byte for byte the same as route-5's, and the global-routing
+log the same line for line apart from times, but the global-route database differs from
+route-5's in one record of 24 bytes that we did not identify (same instances, nets and routing
+guides, at six and at eight threads alike). So the partition's stages after global routing at
+HEAD have not been shown to repeat route-5, and its final stage (whose rename finds no net in
+the partition) was not rerun.
 
 Top: placement and clock tree (top-h)
 -------------------------------------
