@@ -254,11 +254,11 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-h
      - top
      - bb08481 (placement, tree); 6a50f16 (global routing, balance on routed estimates)
-     - global routing; detailed routing started
+     - detailed routing, stopped in its second pass
      - -16.5 (global route, after repair); -40.7 after the tree
      - -77.5
      - -12.6
      - 0 after the first routing
-     - n/a
+     - 70,165 markers after the first pass
      - 73% of the core with the partitions
      - route-5.rst

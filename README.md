@@ -22,8 +22,9 @@ named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition,
 91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold +4.8 ps).
 The top's clock tree is now balanced a second time on routed estimates at global routing, with
 its clock nets on M4 to M7, and global routing ends at -16.5 ps setup, TNS -77.5 ps and
--12.6 ps hold with no overflow (top-h, against -137.0 ps and TNS -13,174 ps in top-g). The top
-has no routed database or sign-off run yet (runs/route-5.rst).
+-12.6 ps hold with no overflow (top-h, against -137.0 ps and TNS -13,174 ps in top-g). Its
+detailed routing left 70,165 markers after the first pass and was stopped in the second, so the
+top has no routed database, GDS or sign-off run yet (runs/route-5.rst).
 
 ## Targets and results
 
