@@ -196,6 +196,11 @@ took 60 minutes and left 70,165 markers, mostly end-of-line and short markers on
     Short                0   5715    362   7203     92   2415    143    898     16    724     18     78
     eolKeepOut           0  11721      0   4589      0   6855      0   1926      0    882      0     84
 
+The second pass took 76 minutes and left 44,933 markers, a third fewer, still mostly on M2 to
+M4 (short and end-of-line keep-out markers). At that rate the run would have needed many more
+hours, so we stopped it in its third pass to land this pass; the build keeps the global-route
+database, and the next detailed route starts from there once the changes below are judged.
+
 A third of the wire is on M2 (495,076 of 1,450,450 um), as at global routing, where M2 carried
 41% of its capacity and M7 3%. A probe on the same database with 0.5 on M2 and 0.35 on M3
 (0.3 and 0.25 in the flow) moved a fifth of M2's demand (891,885 to 699,222) to the layers
@@ -209,3 +214,11 @@ write-back's slot registers towards the east end, and little between them. The s
 11.6% full (floorplan check), but placement packs cells to its target density of 0.65, so the
 islands' wiring crowds M2 and M3. A lower density for the top is the second change to judge at
 global routing.
+
+Not run in this pass
+--------------------
+
+The top's detailed routing to the end, its ECO, final database, GDS, views and
+``signoff run signoff/wge_top.toml``, and the project's own scripts that need a routed top
+(flat timing in both modes at SS and FF, the top's clock report, its floorplan check and scan
+shift at ``11_final``). The partition's stages after global routing were not rerun at HEAD.
