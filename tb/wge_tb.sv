@@ -757,7 +757,6 @@ module wge_tb;
   // skewed work over two tiles
   task automatic run_steal();
     int tile;
-    logic [31:0] data;
     logic [31:0] steals;
     logic [31:0] refusals;
     watchdog_cycles = 90000;
@@ -796,36 +795,33 @@ module wge_tb;
     wait_drain(30000);
     report_tile("lopsided tile 0", 3);
     report_tile("lopsided tile 1", 4);
-    read_value(ADDR_STEALS, "STEALS", data);
-    $display("bench: STEALS %0d after the lopsided tiles", data);
-    if (data == steals)
-      error("no steal granted on the lopsided case");
-    check_counters_exact();
+    expect_steals("lopsided", steals);
 
     // the dense partition moves each chunk, so every partition lends to several thieves at once
     load_case("rotating", tile);
-    steals = data;
     send_tile(tile, 0);
     send_tile(tile + 1, 0);
     wait_drain(30000);
     report_tile("rotating tile 0", 5);
     report_tile("rotating tile 1", 6);
-    read_value(ADDR_STEALS, "STEALS", data);
-    $display("bench: STEALS %0d after the rotating tiles", data);
-    if (data == steals)
-      error("no steal granted on the rotating case");
-    check_counters_exact();
+    expect_steals("rotating", steals);
 
     // partition 1 lends rows of two chunks in one burst of requests
     load_case("overlapping", tile);
-    steals = data;
     send_tile(tile, 0);
     wait_drain(30000);
     report_tile("overlapping", 7);
+    expect_steals("overlapping", steals);
+  endtask
+
+  // STEALS grown over a case, then the counters
+  task automatic expect_steals(input string name, inout logic [31:0] steals);
+    logic [31:0] data;
     read_value(ADDR_STEALS, "STEALS", data);
-    $display("bench: STEALS %0d after the overlapping tile", data);
+    $display("bench: STEALS %0d after the %s case", data, name);
     if (data == steals)
-      error("no steal granted on the overlapping case");
+      error($sformatf("no steal granted on the %s case", name));
+    steals = data;
     check_counters_exact();
   endtask
 
