@@ -45,7 +45,9 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 
 # Placement
 wge_top.SDC := constraints/wge_top.func.sdc
-wge_top.PLACE_DENSITY := 0.65
+# The spine's rows are about an eighth full. At a target density of 0.65 its register groups
+# (ingest, crossbar, write-back) packed into islands at that density, where the pins crowd M2.
+wge_top.PLACE_DENSITY := 0.40
 wge_top.MAX_FANOUT := 64
 # out_ready's flops (the write-back's read pointer, its two full flags and the sent flag) within
 # 30 um of the pin
@@ -85,10 +87,10 @@ wge_top.CTS_CLUSTER_DIAMETER := 50
 wge_top.HOLD_MARGIN := 10
 wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 
-# Routing: capacity held back on each layer for the detailed router's pin access. With 0.15 on M2
-# down to 0.05 on M7, a third of the wire went on M2 and the first pass of detailed routing left
-# 108,227 markers; on the 81 um spine the partition's adjustments route globally without overflow.
-wge_top.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1 M7:0.1
+# Routing: capacity held back on each layer for the detailed router's pin access. M2 and M3 keep
+# half and a third back, so that the spine's long wires go up to M4 and M6: with 0.3 on M2 a third
+# of the wire stayed on M2 and the first pass of detailed routing left 70,165 markers.
+wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 wge_top.DROUTE_ITERATIONS := 64
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
