@@ -337,6 +337,16 @@ def dense():
     return [tile]
 
 
+def vacant():
+    generator = random.Random(12)
+    tile = Tile(generator)
+    for sample in range(POSITIONS):
+        tile.masks[sample] = 0xFF
+        for row in range(8, ROWS):
+            tile.activations[sample][row] = generator.choice(FINITE_E4M3)
+    return [tile]
+
+
 def malformed():
     generator = random.Random(10)
     tiles = [random_tile(generator, constant(0.1), constant(0.3)) for _ in range(2)]
@@ -398,6 +408,7 @@ CASES = [
     ("rotating", rotating, "even chunks with one partition at 70% in all rows, a different one each time, and one row of each other partition at 10% to 70%, odd chunks all-zero (dropped)"),
     ("overlapping", overlapping, "in chunks 1, 4, 7, 10 and 13 every row of partition 0 and the first 4 to 6 rows of partition 1 full with every mask bit set, in the chunk after each the other rows of partition 1 with two values, the other chunks all-zero (dropped)"),
     ("dense", dense, "chunk 0 with every row full and every mask bit set, the other chunks all-zero (dropped)"),
+    ("vacant", vacant, "chunk 0 with partition 0's rows empty and every other row full with every mask bit set, the other chunks all-zero (dropped)"),
     ("malformed", malformed, "tile 0 with a column of ten words and a column whose positions pass 255 in chunk 0, then a well-formed tile, both 10% density"),
     ("clustered", clustered, "gradient blocks nonzero only for samples 0 to 255, activations 50%"),
     ("small", small, "10% density everywhere"),

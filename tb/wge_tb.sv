@@ -12,6 +12,9 @@ module wge_tb;
   localparam int COPY_WAITS = 3;
   // Partition 7 starts the full chunk of the dense case about 800 cycles after its first beat.
   localparam int HALF_RESET_CYCLES = 1200;
+  // In the vacant case partition 7 takes its chunk end about 720 cycles after the first beat,
+  // and at 6 lanes the other partitions keep queued rows until about 3,400 cycles.
+  localparam int VACANT_STEAL_CYCLES = 1200;
   localparam logic [255:0] EXP_EMPTY = {8{32'hDEAD_BEEF}};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -757,6 +760,7 @@ module wge_tb;
   // skewed work over two tiles
   task automatic run_steal();
     int tile;
+    int target;
     logic [31:0] steals;
     logic [31:0] refusals;
     watchdog_cycles = 90000;
@@ -812,6 +816,26 @@ module wge_tb;
     wait_drain(30000);
     report_tile("overlapping", 7);
     expect_steals("overlapping", steals);
+
+    // partition 0 the only thief
+    // steal_en rises once partitions 1 to 7 hold their full rows. At 6 lanes the last of their
+    // rows is claimed about 120 cycles before the first of them goes idle, so only partition 0
+    // is idle while rows are queued, and it must steal.
+    load_case("vacant", tile);
+    ctrl_write_taken(32'h0, "CTRL");
+    target = slots;
+    fork
+      send_tile(tile, 0);
+      begin
+        wait (slots > target && slot_first_cycle[target] >= 0);
+        while (cycle < slot_first_cycle[target] + VACANT_STEAL_CYCLES)
+          @(posedge clk_core);
+        ctrl_write_taken(32'h1, "CTRL");
+      end
+    join
+    wait_drain(30000);
+    report_tile("vacant", 8);
+    expect_steals("vacant", steals);
   endtask
 
   // STEALS grown over a case, then the counters
