@@ -262,3 +262,14 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 70,165 markers after the first pass
      - 73% of the core with the partitions
      - route-5.rst
+   * - top-i
+     - top
+     - 3205a05 (placement density 0.40; M2 and M3 adjustments 0.5 and 0.35)
+     - detailed routing, stopped in its eleventh pass
+     - +0.2 (global route, after repair); -0.1 after the tree
+     - 0
+     - -4.3
+     - 0 after 6 extra iterations
+     - 357 markers after the tenth pass (33,694 after the first)
+     - 195,981 um2, 73% of the core with the partitions
+     - route-6.rst

@@ -12,7 +12,7 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 
 The routed partition (run route-5, commit 91e0c6e, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-top-h-groute.png` shows the top of run top-h after global routing: eight
+`runs/pictures/wge_top-top-i-groute.png` shows the top of run top-i after global routing: eight
 partitions around the 81 um spine, the crossbar at its centre, the write-back's slot registers
 towards its east end.
 
@@ -20,11 +20,11 @@ towards its east end.
 changed three times since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses
 named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition, rebuilt at
 91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold +4.8 ps).
-The top's clock tree is now balanced a second time on routed estimates at global routing, with
-its clock nets on M4 to M7, and global routing ends at -16.5 ps setup, TNS -77.5 ps and
--12.6 ps hold with no overflow (top-h, against -137.0 ps and TNS -13,174 ps in top-g). Its
-detailed routing left 70,165 markers after the first pass and was stopped in the second, so the
-top has no routed database, GDS or sign-off run yet (runs/route-5.rst).
+The top, placed at a density of 0.40 with M2 and M3 holding half and a third of their capacity
+back (run top-i, 3205a05), ends global routing at +0.2 ps setup, TNS 0 and -4.3 ps hold with no
+overflow. Its detailed routing fell from 33,694 markers after the first pass to 357 after the
+tenth, 450 of the 535 left after the sixth in the write-back's slot registers, and was stopped
+in the eleventh. So the top has no routed database, GDS or sign-off run yet (runs/route-6.rst).
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -16.5 ps at global routing after repair (partition 3 to the column path) | runs/route-5.rst; partition route-5 (91e0c6e), top top-h (6a50f16) |
-| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -12.6 ps at global routing after repair | runs/route-5.rst, route-5 and top-h |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top +0.2 ps at global routing after repair, not yet routed | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-6.rst, top top-i (3205a05) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -4.3 ps at global routing after repair (top-i) | runs/route-5.rst, route-5; runs/route-6.rst, top-i |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's netlist after global routing (top-h) | bench workload; `scripts/netlist_throughput.sh` on top-h's global-route database |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
@@ -46,7 +46,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
 | top clock tree | balanced to the partitions' registers | on placement estimates 733 pads, sides 0.7 ps apart at 833.9 ps; balanced again on routed estimates at global routing, branches within 10 ps of their 95th percentile (984.5 ps, 674 pads), partition clock pins within 7.9 ps, the sides 5.8 ps apart | runs/route-5.rst, top-h |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors, no test yet) | runs/route-5.rst, 71b770c |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors without a test, see runs/route-6.rst) | runs/route-6.rst, c6bdc07's bench |
 
 The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
 8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
