@@ -8,9 +8,9 @@ the top and judges them at global routing and in the first passes of detailed ro
 Cause
 -----
 
-Two things stood out in top-h. Global routing put 495,076 um of the 1,450,450 um of detailed
-wire on M2, and M2 held the most markers (11,721 end-of-line keep-out and 5,715 short markers
-after the first pass). FastRoute assigns layers from the bottom up, so M2 filled to its
+Two things stood out in top-h. The first pass of detailed routing put 495,076 um of its
+1,450,450 um of wire on M2, and M2 held the most markers (11,721 end-of-line keep-out and 5,715 short markers
+after the first pass). Global routing fills the lower layers first, so M2 filled to its
 adjusted capacity of 70% wherever the spine's long buses ran, and the detailed router then had
 too little of it left for pin access. Second, the placement picture of top-h shows the spine's
 registers (ingest at the west end, crossbar at the centre, write-back towards the east) in
@@ -26,7 +26,7 @@ Adjustments alone (probe)
 The adjustments were first tried alone on top-h's tree database (scratch build, four threads).
 Global routing needed 20 extra iterations to clear its overflow, and M2's demand fell from
 891,885 to 681,551. Timing got much worse: one branch of the clock tree came out 114 ps past
-its 95th percentile (1,137.2 against 1,023.5 ps), since the clock nets, held to M4 to M7, now
+its 95th percentile (1,137.2 against 1,023.5 ps), most likely because the clock nets, held to M4 to M7, now
 share M4 with the wires lifted off M2. After the balance and setup repair the worst path was
 -48.7 ps with 15 failing endpoints (top-h: -16.5 ps, 4). We stopped the probe in hold repair.
 
