@@ -165,7 +165,7 @@ The two survivors left have no test:
   end_chunk reaches a word only in the cycle after an end was set, when both versions hold
   head_chunk. A bounded and then inductive check of the module alone, run outside the
   repository, found word_chunk equal in both versions whenever a word or an end is sent.
-- ``wge_lane_array.sv:62`` (the local reset left out of lane 3's clock-gate enable in
-  partition 1). The first step of every pass loads the accumulator and clears the sticky flags,
+- ``wge_lane_array.sv:62`` (the local reset's term inverted in lane 3's clock-gate enable in
+  partition 1, so the gate is open whenever reset is not held). The first step of every pass loads the accumulator and clears the sticky flags,
   so we found no port-visible effect; a formal check of one lane did not finish in 900 s, so
   this rests on reasoning and the bench's ten runs on a copy of the mutant.
