@@ -60,6 +60,7 @@ wge_partition.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # Routing: capacity held back on each layer for the detailed router's pin access
 wge_partition.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1
 wge_partition.DROUTE_ITERATIONS := 64
+wge_partition.DROUTE_PASSES := 64
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets

@@ -47,7 +47,11 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 wge_top.SDC := constraints/wge_top.func.sdc
 # The spine's rows are about an eighth full. At a target density of 0.65 its register groups
 # (ingest, crossbar, write-back) packed into islands at that density, where the pins crowd M2.
-wge_top.PLACE_DENSITY := 0.40
+# At 0.40 (run top-i) the write-back's slot registers still filled a 50 x 20 um window to 45%
+# after placement and 57% after the tree, whose 64 gated branches added about 480 buffers there,
+# and that window held 450 of the 535 markers left after six passes of detailed routing. With the
+# same growth, a target of 0.30 leaves that window near 0.43 after the tree.
+wge_top.PLACE_DENSITY := 0.30
 wge_top.MAX_FANOUT := 64
 # out_ready's flops (the write-back's read pointer, its two full flags and the sent flag) within
 # 30 um of the pin
@@ -92,6 +96,10 @@ wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # of the wire stayed on M2 and the first pass of detailed routing left 70,165 markers.
 wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 wge_top.DROUTE_ITERATIONS := 64
+# The detailed-routing stage stops after five passes and saves; the ECO stage's detailed routing
+# (DROUTE_ITERATIONS) fixes the markers left. In top-i each pass took 26 to 53 minutes, and five
+# passes left 769 markers.
+wge_top.DROUTE_PASSES := 5
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
