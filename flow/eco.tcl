@@ -274,6 +274,9 @@ while {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_
     clear_ring 5000
     global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
 }
+set stream [open $build/reports/10_eco_drc.rpt]
+puts "eco: [regexp -all {violation type:} [read $stream]] router markers left"
+close $stream
 check_supplies
 if {![design_is_routed]} {
     puts "FLOW-ERROR: the design has unrouted nets after the ECO"

@@ -95,11 +95,12 @@ wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # half and a third back, so that the spine's long wires go up to M4 and M6: with 0.3 on M2 a third
 # of the wire stayed on M2 and the first pass of detailed routing left 70,165 markers.
 wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
-wge_top.DROUTE_ITERATIONS := 64
-# The detailed-routing stage stops after five passes and saves; the ECO stage's detailed routing
-# (DROUTE_ITERATIONS) fixes the markers left. In top-i each pass took 26 to 53 minutes, and five
-# passes left 769 markers.
+# The detailed-routing stage stops after five passes and saves, and the ECO stage's detailed
+# routing fixes the markers left. In top-i each pass took 26 to 53 minutes, five passes left 769
+# markers, and from the sixth on the count fell by about 30 a pass, so the ECO's routing stops
+# after eight passes and leaves any marker to the final count and sign-off's DRC.
 wge_top.DROUTE_PASSES := 5
+wge_top.DROUTE_ITERATIONS := 8
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
