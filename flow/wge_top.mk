@@ -95,10 +95,11 @@ wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # half and a third back, so that the spine's long wires go up to M4 and M6: with 0.3 on M2 a third
 # of the wire stayed on M2 and the first pass of detailed routing left 70,165 markers.
 wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
-# The detailed-routing stage stops after five passes and saves, and the ECO stage's detailed
-# routing fixes the markers left. In top-i each pass took 26 to 53 minutes, five passes left 769
-# markers, and from the sixth on the count fell by about 30 a pass, so the ECO's routing stops
-# after eight passes and leaves any marker to the final count and sign-off's DRC.
+# The detailed-routing stage stops after the router's iteration DROUTE_PASSES, which counts from 0
+# (six passes), and saves; the ECO stage's detailed routing fixes the markers left. In top-i each
+# pass took 26 to 53 minutes and six passes left 535 markers, after which the count fell by about
+# 30 a pass, so the ECO's routing stops after its iteration 8 and leaves any marker to its count and
+# sign-off's DRC.
 wge_top.DROUTE_PASSES := 5
 wge_top.DROUTE_ITERATIONS := 8
 

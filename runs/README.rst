@@ -273,3 +273,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 357 markers after the tenth pass (33,694 after the first)
      - 195,981 um2, 73% of the core with the partitions
      - route-6.rst
+   * - top-j2
+     - top
+     - 92c73a0 with placement density 0.25 on the command line
+     - global routing, stopped by GRT-0116 in the incremental routing after repair
+     - -137.4 (global route, after the clock balance); -0.1 after the tree
+     - -6,544
+     - -41.8
+     - congestion after repair (none at the first routing)
+     - n/a
+     - n/a
+     - route-7.rst
+   * - top-j
+     - top
+     - 92c73a0 (placement density 0.30; detailed routing capped at iteration 5)
+     - detailed routing saved; ECO stopped in its first routing pass
+     - -150.5 on extraction before the ECO (-14.4 at global route after repair; -53.4 after the ECO's repair, unrouted)
+     - -27,179 on extraction
+     - -94.0 on extraction
+     - 0
+     - 257 markers after the sixth pass
+     - 196,163 um2 at global routing, 73% of the core with the partitions
+     - route-7.rst

@@ -1,0 +1,230 @@
+Seventh pass: room for the write-back's clock tree, and the top routed in capped stages
+=====================================================================================
+
+Top-i's detailed routing stalled at a few hundred markers, most of them in one window of the
+write-back, and the stage saved nothing when it was stopped. This pass gives that window room
+at placement and splits detailed routing between two stages that both save.
+
+Cause
+-----
+
+We counted the cells of top-i in 50 x 20 um windows over the spine (5 um steps). After placement
+the densest window, over the write-back's slot registers at x 665 um, held 46% cell area. After
+the tree it held 58%: the 64 gated branches of the slot registers (one clock gate a quarter
+slot) each got a three-level tree, and with the pads about 480 buffers joined the window. The
+report written after top-i's sixth pass put 450 of its 535 markers in that window.
+
+Fixes
+-----
+
+- 92c73a0: the top's placement density goes from 0.40 to 0.30. The spine's rows are about an
+  eighth full, so only the register groups move apart.
+- 92c73a0: the detailed-routing stage stops after DROUTE_PASSES passes (5 at the top, 64 at the
+  partition as before) and saves. c076447: the ECO stage's routing, which finishes the markers,
+  stops after eight passes at the top and prints the count it leaves.
+
+Placement density at global routing
+-----------------------------------
+
+Both targets ran from top-i's scan database on the route-5 partition views: top-j at 0.30 in
+the main build with eight threads, top-j2 at 0.25 in a scratch build with four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-i (0.40)
+     - top-j (0.30)
+     - top-j2 (0.25)
+   * - densest 50 x 20 um window after placement
+     - 46%
+     - 35%
+     - 29%
+   * - densest window after the tree
+     - 58%
+     - 46%
+     - not measured
+   * - placement, ideal clocks
+     - +3.2 ps, hold -25.3 ps, HPWL 1,281,944 um
+     - -2.7 ps, hold -24.2 ps, HPWL 1,320,547 um
+     - -1.9 ps, hold -24.9 ps, HPWL 1,347,772 um
+   * - tree stage after repair
+     - -0.1 ps, hold +2.4 ps, 511 pads
+     - +0.6 ps, hold -13.9 ps, 1,165 pads
+     - -0.1 ps, hold +8.7 ps, 1,114 pads
+   * - global routing after repair
+     - +0.2 ps, TNS 0, hold -4.3 ps
+     - -14.4 ps, TNS -52.5 ps, hold -5.7 ps
+     - stopped by GRT-0116
+   * - global-route wire
+     - 1,587,100 um
+     - 1,648,041 um
+     - n/a
+
+Top-j2's incremental global routing after repair ended with congestion (GRT-0116), although
+its first routing had no overflow at 22.4% use, so 0.25 was not taken further. Top-j's worst
+paths after global routing run from in_data ports into the ingest's entry registers through
+three hold buffers (HB4xp67). The ingest's gated branch reaches those registers 134 ps before
+the reference register of the port budgets at SS, but 99 ps after it at FF, so hold at FF needs
+about 100 ps of delay, which is 383 ps at SS.
+
+Detailed routing (top-j)
+------------------------
+
+The stage ran iterations 0 to 5 of the router, six passes, since its -droute_end_iter counts from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - markers, top-j
+     - 34,725
+     - 7,201
+     - 6,388
+     - 1,031
+     - 454
+     - 257
+   * - markers, top-i
+     - 33,694
+     - 8,539
+     - 7,898
+     - 1,454
+     - 769
+     - 535
+   * - minutes, top-j
+     - 38
+     - 51
+     - 39
+     - 40
+     - 25
+     - 21
+
+The stage took 3 h 34 min and saved 9_droute.odb with 257 markers. Of these, 197 still lie in
+the write-back's window (x 650 to 700 um, y 140 to 160 um), mostly shorts and spacing on M3
+(136 of the 257 are on M3). The lower density took the first passes no faster, since their
+markers are spread along the spine and over the partitions' free M6 tracks (2,627 M6 spacing
+markers after the first pass).
+
+ECO (stopped)
+-------------
+
+The ECO's extraction read much worse than global routing::
+
+    eco: before repair, on extracted parasitics
+    worst slack max -150.48
+    worst slack min -93.96
+    tns max -27179.17
+
+The worst path runs from partition 3's xo_col_data[4] to the crossbar's
+u_column_path.xi_col_data[4]_reg. On extraction the trunk reaches partition 3's clock pin at
+689.7 ps (659 to 675 ps for the block pins at global routing), the block's clock-to-output arc
+is 471 ps with a 242 ps slew into 19.7 fF of wire, the eleven repeaters to the centre take
+about 600 ps, and the capture register's leaf arrives at 739.9 ps. Repair took the design to
+-53.4 ps, TNS -210.8 ps and -15.4 ps hold. It then changed 2,970 cells, and the nets of every
+cell within 1 um of them lost their wires as well: 4,145 and 21,877 nets. The ECO's first
+routing pass stood at 25,396 markers half way after 17 minutes, so the stage could not end in
+this session, and we stopped it at 19:37.
+
+Next, in the ECO: balance the clock again on extracted parasitics before repair, and clear
+wires only around the cells where the router reports DRT-1231, as the partition needed.
+
+First whole sign-off run of the top
+-----------------------------------
+
+To see every check on the top once, its final stage was run on 9_droute.odb in a scratch build
+(``make wge_top.FINAL_SOURCE=9_droute``, the ECO left out), and ``signoff run
+signoff/wge_top.toml`` was started on that database with ten jobs. It is no sign-off of the
+committed flow, and its figures stand as the top's misses in signoff/pending. Results so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, bench, coverage, placement, mutants, power
+     - PASS
+   * - structure
+     - FAIL: apb_pwdata[31:1] unread and not listed. Listed in a899af8; a structure run with
+       the list passes 7 of 7
+   * - gatesim
+     - FAIL, 0 of 20: on the synthesized netlist wge_row_control.sv:394 fires at 10 ns in
+       every test, on the final netlist wge_psum_bank.sv:367. Both assertions are enabled by
+       the partition's local reset being high, which it is before the first reset in a gate
+       netlist
+   * - equiv
+     - FAIL: the eight partitions' scan_in[0] differ from the synthesized netlist (scan
+       stitched on the placed database)
+   * - rtl
+     - FAIL: 36 of 10,538 registers' next states differ from the RTL
+       (u_ingest.word_count[1][*]), and 17 registers have no partner
+       (u_ingest.word_count[0][5] and up); the same scan_in[0] pins
+   * - crossings
+     - FAIL: 133 crossings of the APB snapshot and CTRL copy handshakes have no [[crossing]]
+       entry
+   * - lvs
+     - FAIL: 22 shorts, one of them joining VDD, VSS and two signal nets (the GDS still holds
+       the router's 257 markers)
+
+The run went on past the point at which this record was written (timing, DRC and IR drop among
+the checks still running); runs/route-7.rst gives only the checks above.
+
+Own checks on that database
+---------------------------
+
+Run by hand in the scratch build: the top's views PASS; cell audit PASS (56,979 top cells,
+SLVT 1.8%, no withdrawn cell); floorplan check at 11_final PASS (all 10,544 scan flops of the
+top on its 9 chains); scan shift PASS (9 chains, 377 s). The clock report on the top's own
+extraction explains the partition-to-top misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core at SS (ps)
+     - global routing, flow estimates
+     - extracted
+   * - top registers, mean
+     - 926.1
+     - 832.4
+   * - partition clock pins
+     - 659.1 to 674.9
+     - 644.4 to 692.3
+   * - partition registers (pin plus 297.6 inside)
+     - 918.8 (mean)
+     - 942.0 to 989.9
+
+So on extraction the top's register tree is about 94 ps faster than the estimates that it was
+balanced on, the trunk no faster, and the partitions' registers run 110 to 158 ps after the
+top's. Skew among the top's registers is 116.7 ps, and 39.5 ps at its port registers. Flat
+timing was started and had not finished when this was written.
+
+Partition at HEAD
+-----------------
+
+The partition was rebuilt from its scan database at 92c73a0 in a scratch build, with four
+threads, through the final stage and its views. Its final database, DEF and netlist, its LEF
+and its Liberty views at every corner came out byte for byte the same as route-5's. The SPEF
+differs only in its date line, and the GDS in its time stamps. Its ECO repaired to +10.1 ps
+setup on the flow's extraction, and its routing ended with no marker. So route-5 stands for
+HEAD's partition, and the main build's partition keys were brought up to date without a rebuild.
+
+What follows
+------------
+
+- The ECO balances the clock again on extracted parasitics before it repairs, or the tree is
+  built on wire estimates that match the extraction. The extracted register tree is 94 ps
+  faster than the estimate.
+- The ECO clears wires only where the router needs it (DRT-1231), not within 1 um of every
+  changed cell: at the top that took 26,022 nets off.
+- The write-back still holds three quarters of the markers. Its 64 gated branches need fewer
+  buffers (one leaf buffer or none for a quarter slot) or more room.
+- gatesim: the two partition assertions must wait for a first reset, not only for rst_n high.
+- equiv and rtl: list the partitions' scan_in[0] as inserted at layout, and find why 36
+  registers of u_ingest.word_count[1] differ from the RTL and 17 of u_ingest.word_count[0] have
+  no partner.
+- crossings: list the APB snapshot and CTRL copy handshakes.

@@ -12,19 +12,20 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 
 The routed partition (run route-5, commit 91e0c6e, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-top-i-groute.png` shows the top of run top-i after global routing: eight
-partitions around the 81 um spine, the crossbar at its centre, the write-back's slot registers
-towards its east end.
+`runs/pictures/wge_top-top-j-droute.png` shows the top of run top-j after detailed routing:
+eight partitions around the 81 um spine, the crossbar at its centre, the write-back's slot
+registers towards its east end.
 
 **Status: the partition is signed off; the top is not.** The RTL was frozen at a3bba6e and
 changed three times since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses
-named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition, rebuilt at
-91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold +4.8 ps).
-The top, placed at a density of 0.40 with M2 and M3 holding half and a third of their capacity
-back (run top-i, 3205a05), ends global routing at +0.2 ps setup, TNS 0 and -4.3 ps hold with no
-overflow. Its detailed routing fell from 33,694 markers after the first pass to 357 after the
-tenth, 450 of the 535 left after the sixth in the write-back's slot registers, and was stopped
-in the eleventh. So the top has no routed database, GDS or sign-off run yet (runs/route-6.rst).
+named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition, built at
+91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold
++4.8 ps), and a rebuild at 92c73a0 gave the same final database and views byte for byte. The
+top, placed at a density of 0.30 (run top-j, 92c73a0), is routed in detail with 257 markers
+left, but reads -150.5 ps setup and -94.0 ps hold on extracted parasitics, and its ECO did not
+finish. A first whole `signoff run` of the top on that database without the ECO fails
+structure (since mended), gatesim, equiv, rtl and crossings; its misses stand in
+`signoff/pending` (runs/route-7.rst).
 
 ## Targets and results
 
@@ -32,16 +33,16 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top +0.2 ps at global routing after repair, not yet routed | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-6.rst, top top-i (3205a05) |
-| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -4.3 ps at global routing after repair (top-i) | runs/route-5.rst, route-5; runs/route-6.rst, top-i |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -150.5 ps on extraction after detailed routing, before any ECO | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-7.rst, top top-j (92c73a0) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -94.0 ps on extraction before any ECO (top-j) | runs/route-5.rst, route-5; runs/route-7.rst, top-j |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's netlist after global routing (top-h) | bench workload; `scripts/netlist_throughput.sh` on top-h's global-route database |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's global-route database (top-h) | `scripts/audit_cells.py`, route-5 and top-h |
-| SLVT share | at most 35% | partition 0.3% routed (route-5), top 3.4% after global routing (top-h) | `scripts/audit_cells.py`, route-5 and top-h |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's routed database without ECO (top-j) | `scripts/audit_cells.py`, route-5 and top-j |
+| SLVT share | at most 35% | partition 0.3% routed (route-5), top 1.8% routed without ECO (top-j) | `scripts/audit_cells.py`, route-5 and top-j |
 | static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-5 |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
 | top clock tree | balanced to the partitions' registers | on placement estimates 733 pads, sides 0.7 ps apart at 833.9 ps; balanced again on routed estimates at global routing, branches within 10 ps of their 95th percentile (984.5 ps, 674 pads), partition clock pins within 7.9 ps, the sides 5.8 ps apart | runs/route-5.rst, top-h |
