@@ -200,8 +200,31 @@ extraction explains the partition-to-top misses:
 
 So on extraction the top's register tree is about 94 ps faster than the estimates that it was
 balanced on, the trunk no faster, and the partitions' registers run 110 to 158 ps after the
-top's. Skew among the top's registers is 116.7 ps, and 39.5 ps at its port registers. Flat
-timing was started and had not finished when this was written.
+top's. Skew among the top's registers is 116.7 ps, and 39.5 ps at its port registers.
+
+Flat timing (``scripts/flat_timing.sh`` on the top's views and route-5's partition views) FAILS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ps)
+     - worst hold (ps)
+   * - func, SS
+     - -164.0, partition 3's xo_col_data[4] register to the crossbar
+     - -42.3, crossbar to partition 5's column_data[11] register
+   * - func, FF
+     - +157.2
+     - -100.7, crossbar to partition 5's column_data[39] register
+   * - shift, SS
+     - +4,410.7
+     - -42.3, as in func
+   * - shift, FF
+     - +4,678.2
+     - -100.7, as in func
+
+Each of the four runs also reported the partitions' sc_idle pins as present in the top's SPEF but not
+connected in its netlist, which the script counts as an error and which we have not yet traced.
 
 Partition at HEAD
 -----------------
