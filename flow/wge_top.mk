@@ -47,10 +47,10 @@ wge_top.SCAN_NOT_LAST := *first_stage*
 wge_top.SDC := constraints/wge_top.func.sdc
 # The spine's rows are about an eighth full. At a target density of 0.65 its register groups
 # (ingest, crossbar, write-back) packed into islands at that density, where the pins crowd M2.
-# At 0.40 (run top-i) the write-back's slot registers still filled a 50 x 20 um window to 45%
-# after placement and 57% after the tree, whose 64 gated branches added about 480 buffers there,
-# and that window held 450 of the 535 markers left after six passes of detailed routing. With the
-# same growth, a target of 0.30 leaves that window near 0.43 after the tree.
+# At 0.40 (run top-i) the densest 50 x 20 um window, over the write-back's slot registers, held
+# 46% cell area after placement and 58% after the tree, whose 64 gated branches added about 480
+# buffers there, and it held 450 of the 535 markers left after six passes of detailed routing.
+# At 0.30 (run top-j) it holds 35% and 46%; at 0.25 the routing after repair overflowed.
 wge_top.PLACE_DENSITY := 0.30
 wge_top.MAX_FANOUT := 64
 # out_ready's flops (the write-back's read pointer, its two full flags and the sent flag) within
