@@ -147,7 +147,8 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
 
    * - check
      - result
-   * - lock, size, design, bench, coverage, placement, mutants, power
+   * - lock, size, design, bench, coverage, placement, mutants, power, grid, parasitics,
+       corners
      - PASS
    * - structure
      - FAIL: apb_pwdata[31:1] unread and not listed. Listed in a899af8; a structure run with
@@ -170,9 +171,17 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
    * - lvs
      - FAIL: 22 shorts, one of them joining VDD, VSS and two signal nets (the GDS still holds
        the router's 257 markers)
+   * - slack
+     - FAIL: setup -150.5 ps at SS (partition 3's xo_col_data[4] to the crossbar, 525 of 23,059
+       endpoints); hold -30.6 ps at SS, -73.0 ps at TT and -94.0 ps at FF (crossbar to
+       partition 5's xi_col_data, 807 endpoints at FF), in both modes
+   * - electrical
+     - FAIL: 1,150 pins over the 320 ps slew limit (worst 425.8 ps at partition 6's
+       xi_col_data[47]); scan_out[8] meets logic with no buffer, which the ECO adds
 
-The run went on past the point at which this record was written (timing, DRC and IR drop among
-the checks still running); runs/route-7.rst gives only the checks above.
+Sign-off's setup figure equals the flow's own extraction (-150.48 ps). The run went on past the
+point at which this record was written, with routing, macros, DRC, IR drop, clocks, the SDC
+checks, levels, goals, faults and record still running, so only the checks above are recorded.
 
 Own checks on that database
 ---------------------------
