@@ -167,7 +167,9 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
        (u_ingest.word_count[0][5] and up); the same scan_in[0] pins
    * - crossings
      - FAIL: 133 crossings of the APB snapshot and CTRL copy handshakes have no [[crossing]]
-       entry
+       entry. Now listed in signoff/wge_top.toml (request and acknowledge as
+       synchronizers, the held payload both ways as qualified); a crossings run with them
+       passes 6 of 6
    * - lvs
      - FAIL: 22 shorts, one of them joining VDD, VSS and two signal nets (the GDS still holds
        the router's 257 markers)
@@ -259,4 +261,3 @@ What follows
 - equiv and rtl: list the partitions' scan_in[0] as inserted at layout, and find why 36
   registers of u_ingest.word_count[1] differ from the RTL and 17 of u_ingest.word_count[0] have
   no partner.
-- crossings: list the APB snapshot and CTRL copy handshakes.

@@ -43,6 +43,21 @@ names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "ap
 reason = "CTRL (bit 0, steal_en) is the only register that keeps written data; its bits 31 to 1 are ignored on a write, and a write to COUNTER_CLEAR acts on any value"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_reg", "u_core_regs.acknowledge_reg"]
+reason = "request and acknowledge of the four-phase handshake that carries APB snapshot reads, CTRL copies and counter clears, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_index[*]_reg", "u_apb_regs.request_kind[*]_reg", "u_apb_regs.request_ctrl_reg"]
+reason = "held in clk_apb from the request until the acknowledge; clk_core loads served_kind, served_ctrl and the snapshot only in the cycle that the synchronized request is served"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.snapshot[*]_reg"]
+reason = "held in clk_core from the serve until the next request; clk_apb loads prdata only when the synchronized acknowledge completes the transfer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
