@@ -23,9 +23,10 @@ named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition,
 +4.8 ps), and a rebuild at 92c73a0 gave the same final database and views byte for byte. The
 top, placed at a density of 0.30 (run top-j, 92c73a0), is routed in detail with 257 markers
 left, but reads -150.5 ps setup and -94.0 ps hold on extracted parasitics, and its ECO did not
-finish. A first whole `signoff run` of the top on that database without the ECO fails
-structure (since mended), gatesim, equiv, rtl and crossings; its misses stand in
-`signoff/pending` (runs/route-7.rst).
+finish. A first whole `signoff run` of the top on that database without the ECO fails slack
+(-150.5 ps setup, -94.0 ps hold), electrical, lvs (22 shorts), gatesim, equiv and rtl, and
+structure and crossings, which are mended since. Its misses stand in `signoff/pending`
+(runs/route-7.rst).
 
 ## Targets and results
 
