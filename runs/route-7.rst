@@ -181,9 +181,23 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
      - FAIL: 1,150 pins over the 320 ps slew limit (worst 425.8 ps at partition 6's
        xi_col_data[47]); scan_out[8] meets logic with no buffer, which the ECO adds
 
-Sign-off's setup figure equals the flow's own extraction (-150.48 ps). The run went on past the
-point at which this record was written, with routing, macros, DRC, IR drop, clocks, the SDC
-checks, levels, goals, faults and record still running, so only the checks above are recorded.
+   * - macros, constrained, exceptions, sdc
+     - PASS
+   * - ir
+     - FAIL: static drop 5.02% on VDD (35.1 mV, in partition 4 at (109.9, 55.1) um) and
+       5.26% on VSS (36.8 mV, in partition 2), against the top's share of 1.5%
+   * - drc
+     - FAIL: 12 markers on M4, M5 and V4 spacing (M4.S.1, M4.S.2, M5.S.2, V4.S.1-2-3), ten
+       of them in the write-back window at (667 to 669, 147 to 152) um
+   * - clocks
+     - FAIL: skew at the port registers 61.7 ps at SS (at most 55.6 ps), the ingest's
+       entry_chunk registers 61.7 ps before the mean; clock slew at TT up to 201.6 ps (at
+       most 60 ps) at 202 write-back register pins
+
+Sign-off's setup figure equals the flow's own extraction (-150.48 ps). Routing, levels, goals,
+faults and record were still running when this record was written, so they are not recorded.
+The IR drop is new information: the top's grid has not been judged before, and it needs more
+straps or feed points, not only the ECO.
 
 Own checks on that database
 ---------------------------
@@ -255,6 +269,7 @@ What follows
   faster than the estimate.
 - The ECO clears wires only where the router needs it (DRT-1231), not within 1 um of every
   changed cell: at the top that took 26,022 nets off.
+- The top's power grid: 5.0% and 5.3% static drop against 1.5%.
 - The write-back still holds three quarters of the markers. Its 64 gated branches need fewer
   buffers (one leaf buffer or none for a quarter slot) or more room.
 - gatesim: the two partition assertions must wait for a first reset, not only for rst_n high.

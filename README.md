@@ -24,8 +24,9 @@ named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition,
 top, placed at a density of 0.30 (run top-j, 92c73a0), is routed in detail with 257 markers
 left, but reads -150.5 ps setup and -94.0 ps hold on extracted parasitics, and its ECO did not
 finish. A first whole `signoff run` of the top on that database without the ECO fails slack
-(-150.5 ps setup, -94.0 ps hold), electrical, lvs (22 shorts), gatesim, equiv and rtl, and
-structure and crossings, which are mended since. Its misses stand in `signoff/pending`
+(-150.5 ps setup, -94.0 ps hold), ir (5.0% and 5.3% static drop against 1.5%), drc (12
+markers), lvs (22 shorts), clocks, electrical, gatesim, equiv and rtl, and structure and
+crossings, which are mended since. Its misses stand in `signoff/pending`
 (runs/route-7.rst).
 
 ## Targets and results
@@ -44,9 +45,9 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
 | withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's routed database without ECO (top-j) | `scripts/audit_cells.py`, route-5 and top-j |
 | SLVT share | at most 35% | partition 0.3% routed (route-5), top 1.8% routed without ECO (top-j) | `scripts/audit_cells.py`, route-5 and top-j |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top not run | signoff, route-5 |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS, without ECO | signoff, route-5; runs/route-7.rst, top-j |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
-| top clock tree | balanced to the partitions' registers | on placement estimates 733 pads, sides 0.7 ps apart at 833.9 ps; balanced again on routed estimates at global routing, branches within 10 ps of their 95th percentile (984.5 ps, 674 pads), partition clock pins within 7.9 ps, the sides 5.8 ps apart | runs/route-5.rst, top-h |
+| top clock tree | balanced to the partitions' registers | balanced at global routing on the flow's estimates (registers 926.1 ps, partition registers 918.8 ps at SS); on extraction the top's registers average 832.4 ps with 116.7 ps of skew (39.5 ps at port registers) and the partitions' registers come 110 to 158 ps later | `scripts/clock_report.sh`, runs/route-7.rst, top-j |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors without a test, see runs/route-6.rst) | runs/route-6.rst, c6bdc07's bench |
 
