@@ -194,8 +194,27 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
        entry_chunk registers 61.7 ps before the mean; clock slew at TT up to 201.6 ps (at
        most 60 ps) at 202 write-back register pins
 
-Sign-off's setup figure equals the flow's own extraction (-150.48 ps). Routing, levels, goals,
-faults and record were still running when this record was written, so they are not recorded.
+   * - routing
+     - FAIL: 4 of 23 items; the router's markers (cut shorts on V2 and V3, cut spacing on V3
+       and V4, end-of-line keep-out on M2 and M3 and more), all in or beside the write-back
+       window
+   * - levels
+     - PASS
+   * - goals
+     - OPEN: bench_tile_cycles 16,523, the row already pending
+   * - record
+     - ERROR: runs/signoff.csv has no row for wge_top. This run was not recorded, since its
+       database is not the committed flow's
+
+The run ended after 1 h 44 min (6,219 s for routing, the longest check)::
+
+    SIGNOFF FAIL wge_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, routing, ir, drc, lvs, slack, clocks, electrical, record; open: goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: die 273,530 um2, core 268,170 um2, the top's own cell area 8,446.6 um2, wire
+1,529,300 um, power 386.2 mW, 46,740 timed endpoints. Sign-off's setup figure equals the flow's
+own extraction (-150.48 ps).
 The IR drop is new information: the top's grid has not been judged before, and it needs more
 straps or feed points, not only the ECO.
 

@@ -25,8 +25,8 @@ top, placed at a density of 0.30 (run top-j, 92c73a0), is routed in detail with 
 left, but reads -150.5 ps setup and -94.0 ps hold on extracted parasitics, and its ECO did not
 finish. A first whole `signoff run` of the top on that database without the ECO fails slack
 (-150.5 ps setup, -94.0 ps hold), ir (5.0% and 5.3% static drop against 1.5%), drc (12
-markers), lvs (22 shorts), clocks, electrical, gatesim, equiv and rtl, and structure and
-crossings, which are mended since. Its misses stand in `signoff/pending`
+markers), routing, lvs (22 shorts), clocks, electrical, gatesim, equiv and rtl, and structure
+and crossings, which are mended since. Its misses stand in `signoff/pending`
 (runs/route-7.rst).
 
 ## Targets and results
