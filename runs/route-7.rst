@@ -206,7 +206,7 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
      - ERROR: runs/signoff.csv has no row for wge_top. This run was not recorded, since its
        database is not the committed flow's
 
-The run ended after 1 h 44 min (6,219 s for routing, the longest check)::
+The run took about 1 h 50 min with ten jobs, and routing ended last (at 6,219 s)::
 
     SIGNOFF FAIL wge_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure,
     crossings, routing, ir, drc, lvs, slack, clocks, electrical, record; open: goals;
