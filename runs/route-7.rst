@@ -19,9 +19,9 @@ Fixes
 
 - 92c73a0: the top's placement density goes from 0.40 to 0.30. The spine's rows are about an
   eighth full, so only the register groups move apart.
-- 92c73a0: the detailed-routing stage stops after DROUTE_PASSES passes (5 at the top, 64 at the
-  partition as before) and saves. c076447: the ECO stage's routing, which finishes the markers,
-  stops after eight passes at the top and prints the count it leaves.
+- 92c73a0: the detailed-routing stage stops after the router's iteration DROUTE_PASSES (5 at
+  the top, 64 at the partition as before) and saves. c076447: the ECO stage's routing, which
+  finishes the markers, stops after its iteration 8 at the top and prints the count it leaves.
 
 Placement density at global routing
 -----------------------------------
@@ -124,12 +124,12 @@ The ECO's extraction read much worse than global routing::
 The worst path runs from partition 3's xo_col_data[4] to the crossbar's
 u_column_path.xi_col_data[4]_reg. On extraction the trunk reaches partition 3's clock pin at
 689.7 ps (659 to 675 ps for the block pins at global routing), the block's clock-to-output arc
-is 471 ps with a 242 ps slew into 19.7 fF of wire, the eleven repeaters to the centre take
-about 600 ps, and the capture register's leaf arrives at 739.9 ps. Repair took the design to
+is 471 ps with a 242 ps slew into 19.7 fF of wire, the nine repeaters to the centre take
+572 ps, and the capture register's leaf arrives at 739.9 ps. Repair took the design to
 -53.4 ps, TNS -210.8 ps and -15.4 ps hold. It then changed 2,970 cells, and the nets of every
 cell within 1 um of them lost their wires as well: 4,145 and 21,877 nets. The ECO's first
-routing pass stood at 25,396 markers half way after 17 minutes, so the stage could not end in
-this session, and we stopped it at 19:37.
+routing pass stood at 25,396 markers half way after 17 minutes, far from an end within the
+hours left, and we stopped it at 19:37.
 
 Next, in the ECO: balance the clock again on extracted parasitics before repair, and clear
 wires only around the cells where the router reports DRT-1231, as the partition needed.
