@@ -140,7 +140,7 @@ First whole sign-off run of the top
 To see every check on the top once, its final stage was run on 9_droute.odb in a scratch build
 (``make wge_top.FINAL_SOURCE=9_droute``, the ECO left out), and ``signoff run
 signoff/wge_top.toml`` was started on that database with ten jobs. It is no sign-off of the
-committed flow, and its figures stand as the top's misses in signoff/pending. Results so far:
+committed flow, and its figures stand as the top's misses in signoff/pending. Results:
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +187,19 @@ committed flow, and its figures stand as the top's misses in signoff/pending. Re
      - FAIL: static drop 5.02% on VDD (35.1 mV, in partition 4 at (109.9, 55.1) um) and
        5.26% on VSS (36.8 mV, in partition 2), against the top's share of 1.5%
    * - drc
-     - FAIL: 12 markers on M4, M5 and V4 spacing (M4.S.1, M4.S.2, M5.S.2, V4.S.1-2-3), ten
-       of them in the write-back window at (667 to 669, 147 to 152) um
+     - FAIL: 12 markers on M4, M5 and V4 spacing (M4.S.1, M4.S.2, M5.S.2, V4.S.1-2-3), eight
+       of them in the write-back window at (667 to 669, 147 to 152) um and four of M4.S.2 near
+       the crossbar at (366, 169) um
    * - clocks
      - FAIL: skew at the port registers 61.7 ps at SS (at most 55.6 ps), the ingest's
        entry_chunk registers 61.7 ps before the mean; clock slew at TT up to 201.6 ps (at
        most 60 ps) at 202 write-back register pins
 
    * - routing
-     - FAIL: 4 of 23 items; the router's markers (cut shorts on V2 and V3, cut spacing on V3
-       and V4, end-of-line keep-out on M2 and M3 and more), all in or beside the write-back
-       window
+     - FAIL: 4 of 23 items; the router's markers (shorts, cut shorts on V2 and V3, cut
+       spacing on V3 and V4, end-of-line keep-out on M2 and M3 and more). Of the 192 places
+       that its violation list gives, 135 lie in or beside the write-back window and the rest
+       along the crossbar, x 300 to 600 um
    * - levels
      - PASS
    * - goals
@@ -215,6 +217,7 @@ The run took about 1 h 50 min with ten jobs, and routing ended last (at 6,219 s)
 Its figures: die 273,530 um2, core 268,170 um2, the top's own cell area 8,446.6 um2, wire
 1,529,300 um, power 386.2 mW, 46,740 timed endpoints. Sign-off's setup figure equals the flow's
 own extraction (-150.48 ps).
+
 The IR drop is new information: the top's grid has not been judged before, and it needs more
 straps or feed points, not only the ECO.
 
