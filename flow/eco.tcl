@@ -18,6 +18,8 @@ set block [ord::get_db_block]
 set tech [$block getTech]
 set bottom_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
 # What each net connects and where each cell stands, to find the nets whose wires must go
 proc net_pins {net} {
@@ -26,15 +28,312 @@ proc net_pins {net} {
 proc cell_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
-set pins_before {}
-foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
-set cells_before {}
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+proc snapshot {} {
+    global block pins_before cells_before
+    set pins_before {}
+    foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
+    set cells_before {}
+    foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+}
 
-# Repair. Unchanged cells are locked while the new and resized ones are legalized.
-set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+# Unchanged cells are locked while the new and resized ones are legalized
+proc legalize {} {
+    global block cells_before
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# Wires of every net whose pins changed, or whose cells moved or changed size
+proc release_changed {} {
+    global block pins_before cells_before changed_cells
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} { dict set changed_cells $name 1 }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [net_pins $net]
+        set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+        if {!$touched} {
+            foreach pin $pins {
+                if {[dict exists $changed_cells [lindex $pin 0]]} { set touched 1; break }
+            }
+        }
+        if {$touched && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: [dict size $changed_cells] cells new, moved or resized; $rerouted nets lose their wires"
+}
+
+# A new cell can take the access point of a pin next to it on a net that kept its wires, and the
+# router then stops (DRT-1231, u_decoder.read_word[1]_reg/SE in the partition). With a ring set,
+# the nets of every cell within it around a changed cell lose their wires too, and a wider ring
+# on a second try.
+# Clock nets keep theirs: repair timed hold on the clock tree's routed wires, and a new route of
+# clknet_4_15__leaf_clk_core_regs in the partition came 11 ps later at an SRAM and missed hold at FF.
+proc index_cells {} {
+    global block bins bin_size
+    set bin_size 10000
+    set bins {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+    }
+}
+
+# Clock by sig type or by a clock pin
+proc is_clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+proc clear_ring {ring} {
+    global block bins bin_size changed_cells
+    set cleared 0
+    set clocks_kept 0
+    set seen {}
+    dict for {name flag} $changed_cells {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $ring}]
+        set y0 [expr {[$box yMin] - $ring}]
+        set x1 [expr {[$box xMax] + $ring}]
+        set y1 [expr {[$box yMax] + $ring}]
+        for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+                if {![dict exists $bins [list $bx $by]]} continue
+                foreach inst [dict get $bins [list $bx $by]] {
+                    set other [$inst getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} continue
+                        dict set seen [$net getName] 1
+                        if {[$net getWire] eq "NULL"} continue
+                        if {[is_clock_net $net]} {
+                            incr clocks_kept
+                            continue
+                        }
+                        odb::dbWire_destroy [$net getWire]
+                        incr cleared
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: $cleared more nets lose their wires within [expr {$ring / 1000.0}] um of a changed cell; $clocks_kept clock nets keep theirs"
+}
+
+# Nets of the cells that the router names in its message, or a ring where it names none
+proc clear_named {message ring} {
+    global block
+    set cleared 0
+    foreach token [regexp -all -inline {[^\s/']+/[A-Za-z0-9_]+} $message] {
+        set split [string last / $token]
+        set name [string range $token 0 [expr {$split - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] }
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $cleared nets of the cells named by the router lose their wires"
+    if {!$cleared} { clear_ring $ring }
+}
+
+# The changed nets routed again. With ECO_CLEAR_RING (um) at 0 only the changed nets lose their
+# wires at first, and a stop on DRT-1231 clears the nets of the cells that it names. On the top,
+# a 1 um ring took the wires off 21,877 nets besides the 4,145 changed ones, and the first
+# routing pass was not half done after 17 minutes.
+proc route_changes {} {
+    global build
+    index_cells
+    set ring [expr {int($::env(ECO_CLEAR_RING) * 1000)}]
+    if {$ring > 0} { clear_ring $ring }
+    global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+    set attempt 0
+    while {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]} {
+        incr attempt
+        if {$attempt > ($ring > 0 ? 1 : 4) || ![string match *DRT-1231* $error]} {
+            puts "FLOW-ERROR: detailed routing of the ECO stopped: $error"
+            exit 1
+        }
+        global_route -start_incremental
+        if {$ring > 0} {
+            clear_ring 5000
+        } else {
+            clear_named $error [expr {$attempt * 1000}]
+        }
+        global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+    }
+    set stream [open $build/reports/10_eco_drc.rpt]
+    puts "eco: [regexp -all {violation type:} [read $stream]] router markers left"
+    close $stream
+}
+
+# Clock leaves. The tree builder's clusters drifted apart in placement and repair, and on top-j
+# clknet_leaf_104_clk_core_regs spanned 280 um of the write-back, so its far register saw a
+# 220 ps clock edge at SS. Sinks of a leaf wider than CLOCK_LEAF_SPAN (um) are cut into groups
+# along its longer side. The group nearest the leaf buffer keeps it, and each other group gets a
+# copy of the buffer at its middle, on the same input net.
+if {$::env(CLOCK_LEAF_SPAN) ne ""} {
+    snapshot
+    global_route -start_incremental
+    set span_limit [expr {int($::env(CLOCK_LEAF_SPAN) * 1000)}]
+    set split_count 0
+    set split_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $span_limit} continue
+
+        # Groups in order along the longer side, each at most the limit wide and tall together
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set groups {}
+        set group {}
+        foreach sink [lsort -integer -index $axis $sinks] {
+            set trial [linsert $group end $sink]
+            set gx [lmap item $trial { lindex $item 1 }]
+            set gy [lmap item $trial { lindex $item 2 }]
+            if {[llength $group] && [tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span_limit} {
+                lappend groups $group
+                set trial [list $sink]
+            }
+            set group $trial
+        }
+        lappend groups $group
+
+        # The leaf buffer stays with the group whose middle is nearest
+        lassign [$driver getLocation] dx dy
+        set keep 0
+        set best ""
+        foreach group $groups index [lsearch -all $groups *] {
+            set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set keep $index
+            }
+        }
+        set feed [[$driver findITerm A] getNet]
+        foreach group $groups index [lsearch -all $groups *] {
+            if {$index == $keep} continue
+            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+            set output [odb::dbNet_create $block clknet_split_$split_count]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $output
+            foreach sink $group { [lindex $sink 0] connect $output }
+            set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+            $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+            $buffer setPlacementStatus PLACED
+            incr split_count
+        }
+        puts [format "eco: %s spans %.1f um, %d sinks in %d groups" [$net getName] [expr {($width + $height) / 1000.0}] [llength $sinks] [llength $groups]]
+        incr split_nets
+    }
+    puts "eco: $split_nets clock leaves split, $split_count leaf buffers added"
+
+    # Routed and extracted again before the timing changes, which need the new leaves' wires
+    legalize
+    release_changed
+    route_changes
+    set leaves_db $build/10_eco_leaves.odb
+    write_db $leaves_db
+    set spef $build/reports/10_eco_leaves.spef
+    exec env SPEF_DB=$leaves_db SPEF_OUT=$spef openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/spef.tcl >@ stdout 2>@ stderr
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+    file delete $leaves_db
+    puts "eco: after the leaves, on extracted parasitics"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+# Timing changes from here on
+snapshot
 global_route -start_incremental
+
+# Clock balance on the extracted parasitics, with the same steps as at global routing. The tree
+# is balanced on estimates, and on the first extraction of the top (run top-j) its registers came
+# 94 ps earlier than at global routing, so the partitions' registers ran 110 to 158 ps after them.
+# The tree's branches also spread apart: a write-back register was clocked 140 ps before the
+# register that launched its 1,118 ps path. With BLOCK_CLOCK set, the branches early against
+# the quantile of their clock, then the block clock pins early against the latest, then the side
+# that is early of the two, get pad buffers before any repair. Nets that change lose their
+# extracted parasitics, and the pads stand side by side, so their wires count as nothing.
+if {$::env(BLOCK_CLOCK) ne ""} {
+    source flow/clock_balance.tcl
+    set pad_prefix epad
+    proc balance_begin {} {}
+    proc balance_end {} {}
+    set per_pad [balance_branches eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] 0 $::env(CTS_ROUTED_QUANTILE)]
+    set block_clocks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+            lappend block_clocks [list {} $iterm]
+        }
+    }
+    balance_block_pins eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] $per_pad
+    set root [$block findInst clkbuf_trunk_0]
+    if {$root eq "NULL"} {
+        puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
+        exit 1
+    }
+    set head $root
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$head findITerm A] getNet]
+        if {[llength [$net getBTerms]]} break
+        set head [[net_driver $net] getInst]
+    }
+    set port [lindex [$net getBTerms] 0]
+    balance_sides eco $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
+    puts "eco: after the clock balance"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
 # repair_timing puts no buffer on a port's own net, so an input that misses hold at its pin
 # register first gets one buffer beside that register, for the hold repair to build on.
@@ -165,118 +464,14 @@ dict for {name entry} $near {
     incr upsized
 }
 puts "eco: [dict size $near] nets within $slew_margin ps of the $slew_limit ps slew limit; $upsized drivers upsized"
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize
 puts "eco: after repair, on extracted parasitics where wires stand"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Wires of every net whose pins changed, or whose cells moved or changed size
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} { dict set changed_cells $name 1 }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins [net_pins $net]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-    if {!$touched} {
-        foreach pin $pins {
-            if {[dict exists $changed_cells [lindex $pin 0]]} { set touched 1; break }
-        }
-    }
-    if {$touched && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco: [dict size $changed_cells] cells new, moved or resized; $rerouted nets lose their wires"
-
-# A new cell can take the access point of a pin next to it on a net that kept its wires, and the
-# router then stops (DRT-1231, u_decoder.read_word[1]_reg/SE in the partition). The nets of every
-# cell within a ring around a changed cell lose their wires too, and a wider ring on a second try.
-# Clock nets keep theirs: repair timed hold on the clock tree's routed wires, and a new route of
-# clknet_4_15__leaf_clk_core_regs in the partition came 11 ps later at an SRAM and missed hold at FF.
-set bin_size 10000
-set bins {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
-}
-
-# Clock by sig type or by a clock pin
-proc is_clock_net {net} {
-    if {[$net getSigType] eq "CLOCK"} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
-    }
-    return 0
-}
-
-proc clear_ring {ring} {
-    global block bins bin_size changed_cells
-    set cleared 0
-    set clocks_kept 0
-    set seen {}
-    dict for {name flag} $changed_cells {
-        set box [[$block findInst $name] getBBox]
-        set x0 [expr {[$box xMin] - $ring}]
-        set y0 [expr {[$box yMin] - $ring}]
-        set x1 [expr {[$box xMax] + $ring}]
-        set y1 [expr {[$box yMax] + $ring}]
-        for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-            for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-                if {![dict exists $bins [list $bx $by]]} continue
-                foreach inst [dict get $bins [list $bx $by]] {
-                    set other [$inst getBBox]
-                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-                    foreach iterm [$inst getITerms] {
-                        set net [$iterm getNet]
-                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} continue
-                        dict set seen [$net getName] 1
-                        if {[$net getWire] eq "NULL"} continue
-                        if {[is_clock_net $net]} {
-                            incr clocks_kept
-                            continue
-                        }
-                        odb::dbWire_destroy [$net getWire]
-                        incr cleared
-                    }
-                }
-            }
-        }
-    }
-    puts "eco: $cleared more nets lose their wires within [expr {$ring / 1000.0}] um of a changed cell; $clocks_kept clock nets keep theirs"
-}
-clear_ring 1000
-global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-set attempt 0
-while {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]} {
-    incr attempt
-    if {$attempt > 1 || ![string match *DRT-1231* $error]} {
-        puts "FLOW-ERROR: detailed routing of the ECO stopped: $error"
-        exit 1
-    }
-    global_route -start_incremental
-    clear_ring 5000
-    global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-}
-set stream [open $build/reports/10_eco_drc.rpt]
-puts "eco: [regexp -all {violation type:} [read $stream]] router markers left"
-close $stream
+release_changed
+route_changes
 check_supplies
 if {![design_is_routed]} {
     puts "FLOW-ERROR: the design has unrouted nets after the ECO"

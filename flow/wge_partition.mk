@@ -66,6 +66,8 @@ wge_partition.DROUTE_PASSES := 64
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_partition.ECO_SETUP_MARGIN := 10
 wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
+# Ring (um) around each changed cell whose nets are routed again
+wge_partition.ECO_CLEAR_RING := 1
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_partition.FINAL_SOURCE := 10_eco
