@@ -31,10 +31,15 @@ name = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_partition*.u_partition/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched on the placed database, and the RTL passes chains through the partitions only"
+reason = "scan chains are stitched on the placed database, and the RTL passes chains through the partitions only, so each partition's scan_in[0] is driven by the top's chain in the layout and by the RTL's pass-through in the synthesized netlist"
+
+# Registers that synthesis renames
+[[retimed]]
+registers = ["u_ingest.word_count*", "u_ingest.group_count[0]*", "u_writeback.slot_tag*", "u_writeback.g_output*.u_output.q[256]", "u_writeback.g_output*.u_output.q[257]", "u_writeback.g_output*.u_output.q[258]", "u_writeback.g_output*.u_output.q[259]", "u_writeback.g_output*.u_output.q[260]", "u_writeback.g_output*.u_output.q[261]"]
+reason = "synthesis names the flops of the unpacked arrays word_count and slot_tag in two flat halves (word_count[0][5] holds word_count[1][0]), so they find no partner by name; group_count[0] and the output registers' tag bits q[261:256] take their next states from them"
 
 # Inputs that the top does not read
 [[allow]]
