@@ -191,14 +191,58 @@ proc route_changes {} {
     close $stream
 }
 
+# Timing changes from here on
+snapshot
+global_route -start_incremental
+
+# Clock balance on the extracted parasitics, with the same steps as at global routing. The tree
+# is balanced on estimates, and on the first extraction of the top (run top-j) its registers came
+# 94 ps earlier than at global routing, so the partitions' registers ran 110 to 158 ps after them.
+# The tree's branches also spread apart: a write-back register was clocked 140 ps before the
+# register that launched its 1,118 ps path. With BLOCK_CLOCK set, the branches early against
+# the quantile of their clock, then the block clock pins early against the latest, then the side
+# that is early of the two, get pad buffers before any repair. Nets that change lose their
+# extracted parasitics, and the pads stand side by side, so their wires count as nothing.
+if {$::env(BLOCK_CLOCK) ne ""} {
+    source flow/clock_balance.tcl
+    set pad_prefix epad
+    proc balance_begin {} {}
+    proc balance_end {} {}
+    set per_pad [balance_branches eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] 0 $::env(CTS_ROUTED_QUANTILE)]
+    set block_clocks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+            lappend block_clocks [list {} $iterm]
+        }
+    }
+    balance_block_pins eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] $per_pad
+    set root [$block findInst clkbuf_trunk_0]
+    if {$root eq "NULL"} {
+        puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
+        exit 1
+    }
+    set head $root
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$head findITerm A] getNet]
+        if {[llength [$net getBTerms]]} break
+        set head [[net_driver $net] getInst]
+    }
+    set port [lindex [$net getBTerms] 0]
+    balance_sides eco $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
+}
+
 # Clock leaves. The tree builder's clusters drifted apart in placement and repair, and on top-j
 # clknet_leaf_104_clk_core_regs spanned 280 um of the write-back, so its far register saw a
 # 220 ps clock edge at SS. Sinks of a leaf wider than CLOCK_LEAF_SPAN (um) are cut into groups
 # along its longer side. The group nearest the leaf buffer keeps it, and each other group gets a
-# copy of the buffer at its middle, on the same input net.
+# copy of the buffer at its middle, on the same input net, which the balance above has padded.
+# Until they are routed, the new leaves have no wires and the cut ones keep their old
+# parasitics, so repair sees the far groups' edges a little early and the near ones late.
 if {$::env(CLOCK_LEAF_SPAN) ne ""} {
-    snapshot
-    global_route -start_incremental
     set span_limit [expr {int($::env(CLOCK_LEAF_SPAN) * 1000)}]
     set split_count 0
     set split_nets 0
@@ -269,67 +313,9 @@ if {$::env(CLOCK_LEAF_SPAN) ne ""} {
         incr split_nets
     }
     puts "eco: $split_nets clock leaves split, $split_count leaf buffers added"
-
-    # Routed and extracted again before the timing changes, which need the new leaves' wires
-    legalize
-    release_changed
-    route_changes
-    set leaves_db $build/10_eco_leaves.odb
-    write_db $leaves_db
-    set spef $build/reports/10_eco_leaves.spef
-    exec env SPEF_DB=$leaves_db SPEF_OUT=$spef openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/spef.tcl >@ stdout 2>@ stderr
-    read_spef -corner SS $spef
-    read_spef -corner FF $spef
-    file delete $leaves_db
-    puts "eco: after the leaves, on extracted parasitics"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
 }
-
-# Timing changes from here on
-snapshot
-global_route -start_incremental
-
-# Clock balance on the extracted parasitics, with the same steps as at global routing. The tree
-# is balanced on estimates, and on the first extraction of the top (run top-j) its registers came
-# 94 ps earlier than at global routing, so the partitions' registers ran 110 to 158 ps after them.
-# The tree's branches also spread apart: a write-back register was clocked 140 ps before the
-# register that launched its 1,118 ps path. With BLOCK_CLOCK set, the branches early against
-# the quantile of their clock, then the block clock pins early against the latest, then the side
-# that is early of the two, get pad buffers before any repair. Nets that change lose their
-# extracted parasitics, and the pads stand side by side, so their wires count as nothing.
-if {$::env(BLOCK_CLOCK) ne ""} {
-    source flow/clock_balance.tcl
-    set pad_prefix epad
-    proc balance_begin {} {}
-    proc balance_end {} {}
-    set per_pad [balance_branches eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] 0 $::env(CTS_ROUTED_QUANTILE)]
-    set block_clocks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
-            lappend block_clocks [list {} $iterm]
-        }
-    }
-    balance_block_pins eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] $per_pad
-    set root [$block findInst clkbuf_trunk_0]
-    if {$root eq "NULL"} {
-        puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
-        exit 1
-    }
-    set head $root
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [[$head findITerm A] getNet]
-        if {[llength [$net getBTerms]]} break
-        set head [[net_driver $net] getInst]
-    }
-    set port [lindex [$net getBTerms] 0]
-    balance_sides eco $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
-    puts "eco: after the clock balance"
+if {$::env(BLOCK_CLOCK) ne "" || $::env(CLOCK_LEAF_SPAN) ne ""} {
+    puts "eco: after the clock changes"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
