@@ -707,8 +707,13 @@ pins. The top has M7, M8 and M9 straps, with M8 and M9 carrying the bulk and sta
 to the partitions' M6 supply pins. The static IR-drop limit of 2.5% per rail is shared, 1.0%
 inside the partition and 1.5% in the top, since the two drops add. Each SRAM is taken at
 3 mW, 18 mW a partition. In the top's analysis each partition draws its logic power plus
-those 18 mW at its M6 supply pins. The top's supply feed points model the bumps and are
-stated with the power grid script.
+those 18 mW at its M6 supply pins. The analysis draws that current from the middle of each
+of the partition's M6 straps, so the top's M7 straps come in VSS and VDD pairs, one pair over
+the middle of every partition and the others at the same pitch of about 10.7 um between them.
+M8 and M9 straps are 1.6 um wide on a 5.4 um pitch. The sign-off analysis feeds each rail over
+its M9 straps, which are the top's supply pins. No bump map is modelled: with 16 um bumps on a
+50 um grid, our own analysis of this grid with the partitions' power alone put 2.4% on the
+partitions' pins, against the top's 1.5%.
 
 Sizes
 -----
