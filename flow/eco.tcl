@@ -140,24 +140,23 @@ proc clear_ring {ring} {
     puts "eco: $cleared more nets lose their wires within [expr {$ring / 1000.0}] um of a changed cell; $clocks_kept clock nets keep theirs"
 }
 
-# Nets of the cells that the router names in its message, or a ring where it names none
-proc clear_named {message ring} {
+# Nets of the cells whose pins the router names in its DRT-1231 lines, clock nets aside as in the
+# ring, or a ring where it names none. The Tcl error carries only the message's number, so the
+# router's output is read.
+proc clear_named {output ring} {
     global block
     set cleared 0
-    foreach token [regexp -all -inline {[^\s/']+/[A-Za-z0-9_]+} $message] {
-        set split [string last / $token]
-        set name [string range $token 0 [expr {$split - 1}]]
+    foreach {line name pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output] {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] }
         if {$inst eq "NULL"} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [is_clock_net $net]} continue
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
     }
-    puts "eco: $cleared nets of the cells named by the router lose their wires"
+    puts "eco: $cleared nets of the cells named by the router lose their wires, clock nets aside"
     if {!$cleared} { clear_ring $ring }
 }
 
@@ -172,7 +171,11 @@ proc route_changes {} {
     if {$ring > 0} { clear_ring $ring }
     global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
     set attempt 0
-    while {[catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]} {
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
         incr attempt
         if {$attempt > ($ring > 0 ? 1 : 4) || ![string match *DRT-1231* $error]} {
             puts "FLOW-ERROR: detailed routing of the ECO stopped: $error"
@@ -182,7 +185,7 @@ proc route_changes {} {
         if {$ring > 0} {
             clear_ring 5000
         } else {
-            clear_named $error [expr {$attempt * 1000}]
+            clear_named $output [expr {$attempt * 1000}]
         }
         global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
     }

@@ -98,11 +98,12 @@ wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 # The detailed-routing stage stops after the router's iteration DROUTE_PASSES, which counts from 0
 # (six passes), and saves; the ECO stage's detailed routing fixes the markers left. In top-i each
 # pass took 26 to 53 minutes and six passes left 535 markers, after which the count fell by about
-# 30 a pass. The ECO's first routing pass covers the whole die again (30 minutes on top-j, which
-# raised its 257 markers to 2,024), so the ECO's routing stops after its iteration 3 and leaves
-# any marker to its count and sign-off's DRC.
+# 30 a pass. The ECO's routing passes cover the whole die again: on top-j-eco its iterations 0
+# and 1 took 40 minutes each and left 18,718 and 3,079 markers, and its iteration 2 stopped on
+# DRT-1231. So the ECO's routing stops after its iteration 1 and leaves the markers to its count
+# and sign-off's DRC.
 wge_top.DROUTE_PASSES := 5
-wge_top.DROUTE_ITERATIONS := 3
+wge_top.DROUTE_ITERATIONS := 1
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
