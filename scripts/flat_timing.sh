@@ -65,8 +65,9 @@ for mode in $modes; do
 
         # Errors and warnings of the reads
         # The SPEF reader names each partition pin that the top leaves open, which the session has listed.
-        grep -h '^OPEN ' "$run/log" | sed 's/^OPEN //' | sort > "$run/open.txt"
-        grep -E '^Warning 1655:' "$run/log" | sed -E 's/.* not connected to net (.*)\.$/\1/; s/\\//g' | sort > "$run/spef_open.txt"
+        # The reader warns twice about each such pin, so both lists are made unique.
+        grep -h '^OPEN ' "$run/log" | sed 's/^OPEN //' | sort -u > "$run/open.txt"
+        grep -E '^Warning 1655:' "$run/log" | sed -E 's/.* not connected to net (.*)\.$/\1/; s/\\//g' | sort -u > "$run/spef_open.txt"
         unexpected=$(comm -23 "$run/spef_open.txt" "$run/open.txt")
         if [[ -n $unexpected ]]; then
             echo "FLAT-ERROR: $mode $corner: SPEF pins not connected in the netlist: $(echo $unexpected | head -c 300)"
@@ -80,7 +81,10 @@ for mode in $modes; do
         for section in annotation constrained setup hold setup_paths hold_paths crossing_setup_paths crossing_hold_paths end; do
             grep -q "^SECTION $section " "$run/log" || { echo "FLAT-ERROR: $mode $corner: section $section missing"; status=1; }
         done
-        grep -h '^FLAT: MISS' "$run/log"
+        # A negative slack fails the check
+        if grep -h '^FLAT: MISS' "$run/log"; then
+            status=1
+        fi
         grep -h '^check_setup: ' "$run/log" | sed "s/^check_setup: /FLAT: CHECK $mode $corner /"
     done
 done
