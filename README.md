@@ -12,22 +12,25 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 
 The routed partition (run route-5, commit 91e0c6e, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-top-j-droute.png` shows the top of run top-j after detailed routing:
-eight partitions around the 81 um spine, the crossbar at its centre, the write-back's slot
-registers towards its east end.
+`runs/pictures/wge_top-top-j-eco.png` shows the top of run top-j-eco after its ECO (bc8d376):
+eight partitions around the 81 um spine, the ingest at the west end, the crossbar at the
+centre, the write-back's slot registers towards the east end.
 
 **Status: the partition is signed off; the top is not.** The RTL was frozen at a3bba6e and
 changed three times since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses
 named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition, built at
 91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold
-+4.8 ps), and a rebuild at 92c73a0 gave the same final database and views byte for byte. The
-top, placed at a density of 0.30 (run top-j, 92c73a0), is routed in detail with 257 markers
-left, but reads -150.5 ps setup and -94.0 ps hold on extracted parasitics, and its ECO did not
-finish. A first whole `signoff run` of the top on that database without the ECO fails slack
-(-150.5 ps setup, -94.0 ps hold), ir (5.0% and 5.3% static drop against 1.5%), drc (12
-markers), routing, lvs (22 shorts), clocks, electrical, gatesim, equiv and rtl, and structure
-and crossings, which are mended since. Its misses stand in `signoff/pending`
-(runs/route-7.rst).
++4.8 ps). A rebuild at 92c73a0 gave the same final database and views byte for byte, and its ECO
+stage at 2f245d8 the same database again.
+The top, routed in detail at 92c73a0 (run top-j), has had its ECO (run top-j-eco, bc8d376):
+the clock balanced again on extracted parasitics, wide clock leaves split, and repair. It
+routes with 3,079 router markers left. Flat timing across the hierarchy gives -81.0 ps setup and
+-9.1 ps hold across the partitions' boundaries (-164.0 and -100.7 before the ECO), and
+-217.2 ps setup and -62.3 ps hold inside the write-back, whose split clock leaves came out
+earlier than the repair saw them. The top's power grid is redesigned for its next build
+(0e623c3), from 5.0% static drop to 1.2% in our own analysis of the grid. The top's misses
+stand in `signoff/pending`, from its last whole `signoff run` (top-j without the ECO,
+runs/route-7.rst) and from its own checks on the ECO's database (runs/route-8.rst).
 
 ## Targets and results
 
@@ -35,19 +38,19 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -150.5 ps on extraction after detailed routing, before any ECO | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-7.rst, top top-j (92c73a0) |
-| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -94.0 ps on extraction before any ECO (top-j) | runs/route-5.rst, route-5; runs/route-7.rst, top-j |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's netlist after global routing (top-h) | bench workload; `scripts/netlist_throughput.sh` on top-h's global-route database |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -217.2 ps in flat timing after the ECO, -81.0 ps across the partitions' boundaries | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-8.rst, top top-j-eco (bc8d376) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -62.3 ps at FF in flat timing after the ECO, -9.1 ps across the boundaries | runs/route-5.rst, route-5; runs/route-8.rst, top-j-eco |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-j-eco) | bench workload; `scripts/netlist_throughput.sh` on top-j-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's routed database without ECO (top-j) | `scripts/audit_cells.py`, route-5 and top-j |
-| SLVT share | at most 35% | partition 0.3% routed (route-5), top 1.8% routed without ECO (top-j) | `scripts/audit_cells.py`, route-5 and top-j |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS, without ECO | signoff, route-5; runs/route-7.rst, top-j |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's final database (top-j-eco) | `scripts/audit_cells.py`, route-5 and top-j-eco |
+| SLVT share | at most 35% | partition 0.3% routed (route-5), top 2.6% after the ECO (top-j-eco) | `scripts/audit_cells.py`, route-5 and top-j-eco |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS (top-j); the grid of 0e623c3, not yet built, 1.2% and 1.1% in our own analysis | signoff, route-5; runs/route-7.rst, top-j; runs/route-8.rst |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
-| top clock tree | balanced to the partitions' registers | balanced at global routing on the flow's estimates (registers 926.1 ps, partition registers 918.8 ps at SS); on extraction the top's registers average 832.4 ps with 116.7 ps of skew (39.5 ps at port registers) and the partitions' registers come 110 to 158 ps later | `scripts/clock_report.sh`, runs/route-7.rst, top-j |
+| top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 953.9 ps at SS with 187.6 ps of skew (24.0 ps at the 514 port registers), the partitions' registers about 951 ps (pins at 690.2 to 695.2 ps plus the view's 258.4 ps) | `scripts/clock_report.sh`, runs/route-8.rst, top-j-eco |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors without a test, see runs/route-6.rst) | runs/route-6.rst, c6bdc07's bench |
 
@@ -106,9 +109,10 @@ of its inputs' content and reruns only when that key changes.
   patterns and its variable indexes into multi-dimensional packed arrays. It passes on
   Yosys's elaboration of the same RTL (`--elaborated`), which CI runs. A rewrite of those
   constructs, proved equivalent module by module, is the first change after freeze.
-- With random start values, an assertion in `wge_row_control.sv` fires before reset has
-  acted in the project's own Verilator runs of the netlist. The sign-off command's gate
-  simulation of the partition passed all 20 of its runs (route-1, and the whole run of route-2).
-- Flat timing, the top's clock report, scan shift and floorplan check on the routed top have
-  not run, since the top has no routed database yet. The throughput and the audit ran on the
-  top's database after its clock tree (top-e), not on a routed one.
+- With random start values, two partition assertions (`wge_row_control.sv`,
+  `wge_psum_bank.sv`) fire before the first reset in gate-level runs of the top, so the top's
+  gatesim fails; the partition's own gatesim passes. The fix, a first-reset flag that only the
+  assertions read, changes the partition's synthesized netlist, so it waits for the
+  partition's next build (runs/route-8.rst).
+- Flat timing in shift mode counts 56,672 unconstrained endpoints, which we have not traced.
+  Sign-off's constrained check passed in both modes on top-j.
