@@ -295,3 +295,14 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 257 markers after the sixth pass
      - 196,163 um2 at global routing, 73% of the core with the partitions
      - route-7.rst
+   * - top-j-eco
+     - top
+     - 92c73a0 through detailed routing (top-j); bc8d376 ECO, final stage and views
+     - ECO, GDS, views and a whole sign-off run
+     - -217.2 (sign-off, func SS); -81.0 across the partitions' boundaries in flat timing
+     - -6,829
+     - -62.3 (FF)
+     - 0 (the ECO's incremental global routing wrote no congestion report)
+     - 3,079 markers after the ECO's second routing pass
+     - 8,575.5 um2 of the top's own cells (sign-off)
+     - route-8.rst

@@ -1,10 +1,10 @@
-Eighth pass: the top's ECO on extracted parasitics, and a new grid for the top
-=============================================================================
+Eighth pass: the top's ECO on extracted parasitics, a whole sign-off run, and a new top grid
+==========================================================================================
 
 Top-j's ECO stopped in its first routing pass, and the top's only whole sign-off run was on a
 database without it. This pass rebuilds the ECO around the two causes that the extraction
-showed, runs it on top-j's routed database (run top-j-eco), runs the project's own checks on the
-final database, and redesigns the top's power grid for the next build.
+showed, runs it on top-j's routed database (run top-j-eco), runs the project's own checks and a whole
+sign-off run on the final database, and redesigns the top's power grid for the next build.
 
 Causes, read from top-j
 -----------------------
@@ -163,6 +163,76 @@ The first flat-timing run also failed on the partitions' sc_idle pins, which the
 the SPEF reader warns twice about each, and the script took the second copy for an unexpected
 pin. aa2c091's script counts each pin once and fails on a negative slack, which it printed
 before without failing; the table is from its run.
+
+Sign-off run
+------------
+
+``signoff run signoff/wge_top.toml --record -j 12`` ran on the final database from the worktree
+of 1ee951c (bc8d376's flow, the ECO and final stages as above), with the pending list of that
+commit: five rows that the ECO's database was expected to pass came off before the run
+(equiv:macros, rtl:registers, rtl:macros and electrical:port_buffers, which it does pass, and
+clocks:port_skew, which it does not; see below). Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, bench, coverage, structure, crossings, placement, macros, mutants,
+       grid, parasitics, corners, power, sdc, constrained, exceptions, levels
+     - PASS
+   * - equiv, rtl
+     - PASS, with the partitions' scan_in[0] held and the renamed flops listed (dc7052b)
+   * - gatesim
+     - OPEN, 0 of 20: the two partition assertions fire before the first reset, as on top-j
+   * - lvs
+     - OPEN: 151 shorts, from the router's 3,079 markers (22 on top-j)
+   * - slack
+     - FAIL: setup -217.2 ps at SS (u_writeback.pick_read_reg to
+       g_output[0].u_output.q[251]_reg, 113 of 23,059 endpoints, TNS -6,829 ps); hold -4.6 ps
+       at SS (in_data[126] to u_ingest.rows_left[4]_reg), -35.6 ps at TT and -62.3 ps at FF
+       (a write-back slot register to g_output[0].u_output.q[57]_reg, 22 endpoints), in both
+       modes; and output_setup -7.4 ps (u_writeback.output_read_reg to out_data[66]), an item
+       that had no pending row
+   * - electrical
+     - FAIL: slew over 320 ps at 742 pins at SS (worst 514.4 ps), 32 at TT and 1 at FF (the
+       input of the split leaf buffer clkbuf_split_42, 493.9 ps); capacitance over the
+       library's 23.04 fF at 32 to 43 pins (load_slew17807/Y, 29.9 fF at SS), an item that
+       had no pending row
+   * - clocks
+     - FAIL: port skew 166.8 ps at SS (at most 55.6 ps), since
+       u_writeback.g_output[1].u_output.q[57]_reg is clocked at 1,121 ps through the split
+       buffer clkbuf_split_42, against a mean of 954 ps (2 of 1,103 port registers over);
+       clock slew 155.5 ps at TT at 15 pins (202 pins and 201.6 ps on top-j)
+   * - ir
+     - OPEN: 5.02% on VDD and 5.26% on VSS, the old grid's figures
+   * - drc
+     - OPEN: 15 of the deck's rules in the write-back window (x 646 to 696 um), M4 to M7
+       spacing and bends, V3 spacing and width; the deck ran on 558 of the die's 2,790
+       windows
+   * - routing
+     - FAIL: 939 shorts in the wires (an item that had no pending row), and the router's
+       markers under 33 rules, most in the write-back window
+   * - goals
+     - OPEN: bench_tile_cycles 16,523, the row already pending
+   * - record
+     - FAIL: the run wrote 16 figures to runs/signoff.csv, so the pending row wge_top:record
+       had nothing under it. The row is removed
+
+The run took 1 h 41 min with twelve jobs, routing last (6,065 s)::
+
+    SIGNOFF FAIL wge_top (not signed off): 20 passed; failed: routing, slack, clocks,
+    electrical, record; open: gatesim, ir, drc, lvs, goals; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Its figures: die 273,530 um2, the top's own cell area 8,575.5 um2, wire 1,534,630 um, power
+387.3 mW, setup -217.2 ps, hold -62.3 ps. Sign-off's setup and hold figures equal our flat
+timing's.
+
+Our own clock report counts 514 port registers, and sign-off's port-skew check 1,103: the
+output register that it names is not among ours, so our 24.0 ps did not predict its miss. The
+row clocks:port_skew comes back with the new figure, and rows for output_setup and capacitance
+are added, with one for the routing check's shorts.
 
 The top's power grid
 --------------------

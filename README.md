@@ -28,9 +28,11 @@ routes with 3,079 router markers left. Flat timing across the hierarchy gives -8
 -9.1 ps hold across the partitions' boundaries (-164.0 and -100.7 before the ECO), and
 -217.2 ps setup and -62.3 ps hold inside the write-back, whose split clock leaves came out
 earlier than the repair saw them. The top's power grid is redesigned for its next build
-(0e623c3), from 5.0% static drop to 1.2% in our own analysis of the grid. The top's misses
-stand in `signoff/pending`, from its last whole `signoff run` (top-j without the ECO,
-runs/route-7.rst) and from its own checks on the ECO's database (runs/route-8.rst).
+(0e623c3), from 5.0% static drop to 1.2% in our own analysis of the grid. The top's whole
+`signoff run` on the ECO's database gives SIGNOFF FAIL with 20 checks passed, equiv, rtl and
+structure among them; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing,
+lvs, drc, ir (the old grid) and gatesim miss, and every miss stands in `signoff/pending` with
+its figure (runs/route-8.rst).
 
 ## Targets and results
 
@@ -38,8 +40,8 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -217.2 ps in flat timing after the ECO, -81.0 ps across the partitions' boundaries | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-8.rst, top top-j-eco (bc8d376) |
-| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -62.3 ps at FF in flat timing after the ECO, -9.1 ps across the boundaries | runs/route-5.rst, route-5; runs/route-8.rst, top-j-eco |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -217.2 ps (whole sign-off run after the ECO), -81.0 ps across the partitions' boundaries in flat timing | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-8.rst, top top-j-eco (bc8d376) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -62.3 ps at FF (whole sign-off run after the ECO), -9.1 ps across the boundaries in flat timing | runs/route-5.rst, route-5; runs/route-8.rst, top-j-eco |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-j-eco) | bench workload; `scripts/netlist_throughput.sh` on top-j-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
@@ -48,7 +50,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
 | withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's final database (top-j-eco) | `scripts/audit_cells.py`, route-5 and top-j-eco |
 | SLVT share | at most 35% | partition 0.3% routed (route-5), top 2.6% after the ECO (top-j-eco) | `scripts/audit_cells.py`, route-5 and top-j-eco |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS (top-j); the grid of 0e623c3, not yet built, 1.2% and 1.1% in our own analysis | signoff, route-5; runs/route-7.rst, top-j; runs/route-8.rst |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS (top-j and top-j-eco, old grid); the grid of 0e623c3, not yet built, 1.2% and 1.1% in our own analysis | signoff, route-5; runs/route-8.rst, top-j-eco |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
 | top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 953.9 ps at SS with 187.6 ps of skew (24.0 ps at the 514 port registers), the partitions' registers about 951 ps (pins at 690.2 to 695.2 ps plus the view's 258.4 ps) | `scripts/clock_report.sh`, runs/route-8.rst, top-j-eco |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
