@@ -937,9 +937,11 @@ NOR5xp2, 283.1 ps short, because synthesis had folded out_ready into the select 
 The third (commit d79d6e0) gives the write-back two output registers, written in turn while
 empty and read in turn onto the stream, so that out_ready steers only the read side's few
 flops. Its reason is the same path after the second change: 12 levels and 203 ps of wire on a
-placement (+0.6 ps), and 90.4 ps short after the tree in route-3. Two more are known and not yet made: the Icarus rewrite of the constructs named under
-*Verification*, and a reset guard on the assertion in ``wge_row_control.sv`` that fires from
-random start values before reset. The partition's RTL is unchanged since a3bba6e, so the
+placement (+0.6 ps), and 90.4 ps short after the tree in route-3. One more is known and not yet made: the Icarus rewrite of the constructs named under
+*Verification*. Two partition assertions fired in gate-level runs of the top before the
+first reset had reached the partitions, from random start values. The testbench now turns
+the design's assertions on when the first core reset ends, so they needed no RTL change.
+The partition's RTL is unchanged since a3bba6e, so the
 outlines below stand.
 
 The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage).

@@ -188,6 +188,15 @@ module wge_tb;
     fatal($sformatf("watchdog after %0d clk_core cycles", watchdog_cycles * pace));
   end
 
+  // The design's assertions are checked from the end of the first core reset. Before it, a
+  // netlist run starts from random flop values, and the partitions see their reset only after
+  // the top's synchronizer and reset stages have filled.
+  initial begin : assertion_gate
+    $assertoff;
+    @(posedge rst_core_n);
+    $asserton;
+  end
+
   // test cases
   logic [256:0] in_mem [0:IN_DEPTH-1];
   logic [255:0] exp_mem [0:EXP_DEPTH-1];

@@ -32,7 +32,9 @@ earlier than the repair saw them. The top's power grid is redesigned for its nex
 `signoff run` on the ECO's database gives SIGNOFF FAIL with 20 checks passed, equiv, rtl and
 structure among them; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing,
 lvs, drc, ir (the old grid) and gatesim miss, and every miss stands in `signoff/pending` with
-its figure (runs/route-8.rst).
+its figure (runs/route-8.rst). gatesim has passed since on the same netlists, 20 of 20 runs
+(`signoff run --only bench,gatesim`), once the testbench turned the design's assertions on only
+after the first core reset.
 
 ## Targets and results
 
@@ -111,10 +113,5 @@ of its inputs' content and reruns only when that key changes.
   patterns and its variable indexes into multi-dimensional packed arrays. It passes on
   Yosys's elaboration of the same RTL (`--elaborated`), which CI runs. A rewrite of those
   constructs, proved equivalent module by module, is the first change after freeze.
-- With random start values, two partition assertions (`wge_row_control.sv`,
-  `wge_psum_bank.sv`) fire before the first reset in gate-level runs of the top, so the top's
-  gatesim fails; the partition's own gatesim passes. The fix, a first-reset flag that only the
-  assertions read, changes the partition's synthesized netlist, so it waits for the
-  partition's next build (runs/route-8.rst).
 - Flat timing in shift mode counts 56,672 unconstrained endpoints, which we have not traced.
   Sign-off's constrained check passed in both modes on top-j.
