@@ -1,7 +1,8 @@
-# Clock balance by pad buffers, for the tree stage on placement estimates and for global routing
-# on the routed estimates. The caller defines balance_begin (before a round's edits) and
-# balance_end (legalizes and updates the parasitics after them), and sets pad_prefix, which
-# names the pads of each stage apart.
+# Clock balance by pad buffers, for the tree stage on placement estimates, for global routing
+# on the routed estimates and for the ECO on extraction, and the split of wide clock leaves.
+# The caller defines balance_begin (before a round's edits) and balance_end (legalizes and
+# updates the parasitics after them), and sets pad_prefix, which names the pads of each stage
+# apart.
 
 # The instance pin that drives a net, or nothing
 proc net_driver {net} {
@@ -248,4 +249,121 @@ proc balance_sides {tag port root location trunk_head per_pad tolerance} {
         balance_end
     }
     puts "$tag: [expr {$pad_count - $first_pad}] pad buffers between the sides"
+}
+
+# Clock pins of the hardened blocks, as {port iterm} entries with no port, once the tree has
+# taken them onto its trunk
+proc block_clock_pins {} {
+    global block
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+            lappend pins [list {} $iterm]
+        }
+    }
+    return $pins
+}
+
+# Side balance from the trunk's root buffer (the tree stage's first trunk buffer), whose head is
+# the first of the pads ahead of it, next to the port
+proc balance_trunk {tag per_pad} {
+    global block
+    set root [$block findInst clkbuf_trunk_0]
+    if {$root eq "NULL"} {
+        puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
+        exit 1
+    }
+    set head $root
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$head findITerm A] getNet]
+        if {[llength [$net getBTerms]]} break
+        set head [[net_driver $net] getInst]
+    }
+    set port [lindex [$net getBTerms] 0]
+    balance_sides $tag $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
+}
+
+# Clock leaves. The tree builder's clusters spread apart in placement and repair: on top-j
+# clknet_leaf_104_clk_core_regs spanned 280 um of the write-back, and its far register saw a
+# 220 ps clock edge at SS. The sinks of a leaf wider than span_limit (dbu, width and height
+# together) are cut into groups along its longer side. The group nearest the leaf buffer keeps
+# it, and each other group gets a copy of the buffer on the same input net, halfway between the
+# leaf buffer and the group's middle. A copy at the group's middle hangs on a long input wire:
+# on the top's placement estimates clkbuf_split_43 clocked u_ingest.word_count[0][18]_reg 147 ps
+# after its leaf buffer, and at global routing hold repair left that register 87 ps short.
+proc split_clock_leaves {tag span_limit} {
+    global block
+    set split_count 0
+    set split_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $span_limit} continue
+
+        # Groups in order along the longer side, each at most the limit wide and tall together
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set groups {}
+        set group {}
+        foreach sink [lsort -integer -index $axis $sinks] {
+            set trial [linsert $group end $sink]
+            set gx [lmap item $trial { lindex $item 1 }]
+            set gy [lmap item $trial { lindex $item 2 }]
+            if {[llength $group] && [tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span_limit} {
+                lappend groups $group
+                set trial [list $sink]
+            }
+            set group $trial
+        }
+        lappend groups $group
+
+        # The leaf buffer stays with the group whose middle is nearest
+        lassign [$driver getLocation] dx dy
+        set keep 0
+        set best ""
+        foreach group $groups index [lsearch -all $groups *] {
+            set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set keep $index
+            }
+        }
+        set feed [[$driver findITerm A] getNet]
+        foreach group $groups index [lsearch -all $groups *] {
+            if {$index == $keep} continue
+            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+            set output [odb::dbNet_create $block clknet_split_$split_count]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $output
+            foreach sink $group { [lindex $sink 0] connect $output }
+            set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+            $buffer setLocation [expr {int(($cx + $dx) / 2)}] [expr {int(($cy + $dy) / 2)}]
+            $buffer setPlacementStatus PLACED
+            incr split_count
+        }
+        puts [format "%s: %s spans %.1f um, %d sinks in %d groups" $tag [$net getName] [expr {($width + $height) / 1000.0}] [llength $sinks] [llength $groups]]
+        incr split_nets
+    }
+    puts "$tag: $split_nets clock leaves split, $split_count leaf buffers added"
 }

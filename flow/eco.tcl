@@ -211,114 +211,12 @@ if {$::env(BLOCK_CLOCK) ne ""} {
     set pad_prefix epad
     proc balance_begin {} {}
     proc balance_end {} {}
-    set per_pad [balance_branches eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] 0 $::env(CTS_ROUTED_QUANTILE)]
-    set block_clocks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
-            lappend block_clocks [list {} $iterm]
-        }
-    }
-    balance_block_pins eco SS [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}] $per_pad
-    set root [$block findInst clkbuf_trunk_0]
-    if {$root eq "NULL"} {
-        puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
-        exit 1
-    }
-    set head $root
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [[$head findITerm A] getNet]
-        if {[llength [$net getBTerms]]} break
-        set head [[net_driver $net] getInst]
-    }
-    set port [lindex [$net getBTerms] 0]
-    balance_sides eco $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
-}
-
-# Clock leaves. The tree builder's clusters drifted apart in placement and repair, and on top-j
-# clknet_leaf_104_clk_core_regs spanned 280 um of the write-back, so its far register saw a
-# 220 ps clock edge at SS. Sinks of a leaf wider than CLOCK_LEAF_SPAN (um) are cut into groups
-# along its longer side. The group nearest the leaf buffer keeps it, and each other group gets a
-# copy of the buffer at its middle, on the same input net, which the balance above has padded.
-# Until they are routed, the new leaves have no wires and the cut ones keep their old
-# parasitics, so repair sees the far groups' edges a little early and the near ones late.
-if {$::env(CLOCK_LEAF_SPAN) ne ""} {
-    set span_limit [expr {int($::env(CLOCK_LEAF_SPAN) * 1000)}]
-    set split_count 0
-    set split_nets 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lassign [$iterm getAvgXY] found x y
-                lappend sinks [list $iterm $x $y]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
-        set xs [lmap sink $sinks { lindex $sink 1 }]
-        set ys [lmap sink $sinks { lindex $sink 2 }]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$width + $height <= $span_limit} continue
-
-        # Groups in order along the longer side, each at most the limit wide and tall together
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set groups {}
-        set group {}
-        foreach sink [lsort -integer -index $axis $sinks] {
-            set trial [linsert $group end $sink]
-            set gx [lmap item $trial { lindex $item 1 }]
-            set gy [lmap item $trial { lindex $item 2 }]
-            if {[llength $group] && [tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span_limit} {
-                lappend groups $group
-                set trial [list $sink]
-            }
-            set group $trial
-        }
-        lappend groups $group
-
-        # The leaf buffer stays with the group whose middle is nearest
-        lassign [$driver getLocation] dx dy
-        set keep 0
-        set best ""
-        foreach group $groups index [lsearch -all $groups *] {
-            set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-            set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set keep $index
-            }
-        }
-        set feed [[$driver findITerm A] getNet]
-        foreach group $groups index [lsearch -all $groups *] {
-            if {$index == $keep} continue
-            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
-            set output [odb::dbNet_create $block clknet_split_$split_count]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm Y] connect $output
-            foreach sink $group { [lindex $sink 0] connect $output }
-            set cx [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-            set cy [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-            $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
-            $buffer setPlacementStatus PLACED
-            incr split_count
-        }
-        puts [format "eco: %s spans %.1f um, %d sinks in %d groups" [$net getName] [expr {($width + $height) / 1000.0}] [llength $sinks] [llength $groups]]
-        incr split_nets
-    }
-    puts "eco: $split_nets clock leaves split, $split_count leaf buffers added"
-}
-if {$::env(BLOCK_CLOCK) ne "" || $::env(CLOCK_LEAF_SPAN) ne ""} {
-    puts "eco: after the clock changes"
+    set tolerance [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}]
+    set per_pad [balance_branches eco SS $tolerance 0 $::env(CTS_ROUTED_QUANTILE)]
+    set block_clocks [block_clock_pins]
+    balance_block_pins eco SS $tolerance $per_pad
+    balance_trunk eco $per_pad
+    puts "eco: after the clock balance"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
@@ -453,6 +351,10 @@ dict for {name entry} $near {
     incr upsized
 }
 puts "eco: [dict size $near] nets within $slew_margin ps of the $slew_limit ps slew limit; $upsized drivers upsized"
+
+# The stronger drivers speed up their paths. On top-j-eco hold went from +10.0 ps after its
+# repair to -7.0 ps after them, so hold is repaired once more.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 legalize
 puts "eco: after repair, on extracted parasitics where wires stand"
 report_worst_slack -max

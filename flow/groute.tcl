@@ -32,6 +32,21 @@ proc route_figures {tag} {
 pin_access
 global_route -congestion_report_file $build/reports/8_groute_congestion.rpt -verbose
 route_figures "after first routing"
+if {$::env(CLOCK_LEAF_SPAN) ne "" || $::env(CTS_ROUTED_TOLERANCE) ne ""} {
+    source flow/clock_balance.tcl
+}
+
+# Clock leaves wider than CLOCK_LEAF_SPAN (um) are split before the balance below, which pads
+# the new leaf buffers with the rest. When the ECO split them (top-j-eco), repair timed them on
+# the cut leaves' old parasitics, and sign-off then found the write-back's output registers
+# 217 ps short of setup and 62 ps short of hold.
+if {$::env(CLOCK_LEAF_SPAN) ne ""} {
+    global_route -start_incremental
+    split_clock_leaves groute [expr {int($::env(CLOCK_LEAF_SPAN) * 1000)}]
+    detailed_placement
+    global_route -end_incremental
+    route_figures "after the leaf split"
+}
 
 # Clock balance on the routed estimates. The tree was balanced on placement estimates, with clock
 # wires at M5's resistance, and the router takes some clock nets round the spine's buses or onto
@@ -41,7 +56,6 @@ route_figures "after first routing"
 # quantile of their clock (CTS_ROUTED_QUANTILE), then the block clock pins early against the
 # latest of them, then the side that is early of the two, get pad buffers on the routed estimates.
 if {$::env(CTS_ROUTED_TOLERANCE) ne ""} {
-    source flow/clock_balance.tcl
     set pad_prefix gpad
     proc balance_begin {} { global_route -start_incremental }
     proc balance_end {} {
@@ -52,34 +66,10 @@ if {$::env(CTS_ROUTED_TOLERANCE) ne ""} {
     set tolerance [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}]
     estimate_parasitics -global_routing
     set per_pad [balance_branches groute SS $tolerance 0 $::env(CTS_ROUTED_QUANTILE)]
-
-    # The hardened blocks' clock pins, and the trunk that feeds them from its root buffer (the
-    # tree stage's first trunk buffer) and the pads ahead of it
-    set block_clocks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
-            lappend block_clocks [list {} $iterm]
-        }
-    }
+    set block_clocks [block_clock_pins]
     if {[llength $block_clocks]} {
         balance_block_pins groute SS $tolerance $per_pad
-        set root [$block findInst clkbuf_trunk_0]
-        if {$root eq "NULL"} {
-            puts "FLOW-ERROR: block clock pins but no trunk root clkbuf_trunk_0"
-            exit 1
-        }
-        set head $root
-        for {set depth 0} {$depth < 64} {incr depth} {
-            set net [[$head findITerm A] getNet]
-            if {[llength [$net getBTerms]]} break
-            set head [[net_driver $net] getInst]
-        }
-        set port [lindex [$net getBTerms] 0]
-        balance_sides groute $port $root [$root getLocation] $head $per_pad [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
+        balance_trunk groute $per_pad
     }
     route_figures "after the clock balance"
     report_clock_skew -setup

@@ -84,6 +84,9 @@ wge_top.CTS_BRANCH_TOLERANCE := 10
 # balanced again
 wge_top.CTS_ROUTED_TOLERANCE := 10
 wge_top.CTS_ROUTED_QUANTILE := 0.95
+# Clock leaves wider than 60 um (width and height together) are split at global routing, against
+# the tree builder's cluster diameter of 50
+wge_top.CLOCK_LEAF_SPAN := 60
 wge_top.CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 wge_top.CTS_CLUSTER_SIZE := 20
 wge_top.CTS_CLUSTER_DIAMETER := 50
@@ -109,10 +112,8 @@ wge_top.DROUTE_ITERATIONS := 1
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_top.ECO_SETUP_MARGIN := 10
 wge_top.PORT_BUFFER := BUFx4_ASAP7_75t_L
-# Only changed nets and the nets that the router names are routed again. Clock leaves wider than
-# 60 um (width and height together) are split, against the tree builder's cluster diameter of 50.
+# Only changed nets and the nets that the router names are routed again.
 wge_top.ECO_CLEAR_RING := 0
-wge_top.CLOCK_LEAF_SPAN := 60
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_top.FINAL_SOURCE := 10_eco

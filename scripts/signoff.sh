@@ -31,6 +31,7 @@ step pictures make build/flow/wge_partition/layout.png build/flow/wge_top/layout
 
 # The sign-off command, partition first: the top reads its report
 step partition-signoff signoff run signoff/wge_partition.toml
+step top-bumps make check-bumps
 step top-signoff signoff run signoff/wge_top.toml
 
 # The project's own checks on the routed databases

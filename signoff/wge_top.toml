@@ -1,4 +1,4 @@
-include = "signoff/wge_top.limits.toml"
+include = ["signoff/wge_top.limits.toml", "signoff/wge_top.bumps.toml"]
 design = "designs/wge_top.json"
 patience = 4
 
