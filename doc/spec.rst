@@ -710,10 +710,20 @@ inside the partition and 1.5% in the top, since the two drops add. Each SRAM is 
 those 18 mW at its M6 supply pins. The analysis draws that current from the middle of each
 of the partition's M6 straps, so the top's M7 straps come in VSS and VDD pairs, one pair over
 the middle of every partition and the others at the same pitch of about 10.7 um between them.
-M8 and M9 straps are 1.6 um wide on a 5.4 um pitch. The sign-off analysis feeds each rail over
-its M9 straps, which are the top's supply pins. No bump map is modelled: with 16 um bumps on a
-50 um grid, our own analysis of this grid with the partitions' power alone put 2.4% on the
-partitions' pins, against the top's 1.5%.
+The two straps of a pair stand 0.096 um apart, so that each lies 0.32 um from the middle. M8
+straps are 1.6 um wide on a 5.421 um pitch, over the partitions' M6 straps, so that M7 carries a
+partition's current less than 0.5 um to M8. M9 straps are 1.6 um wide on a 5.4 um pitch.
+
+The bumps are 16 um square. Their columns stand a quarter of the partition spacing apart
+(56.352 um) and their rows a quarter of the partition row spacing (48.032 um), so that one
+column and one row cross the middle of every partition. Each grid point has a VDD bump 12.2 um
+above it and a VSS bump 12.2 um below it, 180 bumps in all. The sign-off analysis feeds each
+rail at its bumps, at every crossing of that rail's M8 and M9 straps under a bump
+(``signoff/wge_top.bumps.toml``, written by ``scripts/bump_sources.tcl`` from the routed
+grid, and compared with it by ``make check-bumps``). Our own analysis of this grid, with
+each partition at 46.7 mW (its logic and its SRAMs) and no other load, gives 1.30% on VDD
+and 1.02% on VSS at the bumps, against the top's 1.5%. With the pairs 0.5 um apart and M8 on
+the track grid it gave 1.72% and 1.74%.
 
 Sizes
 -----

@@ -306,3 +306,14 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 3,079 markers after the ECO's second routing pass
      - 8,575.5 um2 of the top's own cells (sign-off)
      - route-8.rst
+   * - top-k
+     - top
+     - 2f292f6 from the power grid stage (grid of 0e623c3, clock leaves split at global routing), synthesis and floorplan of top-j
+     - global routing; detailed routing started
+     - -9.1 (global route, after repair)
+     - -23.7
+     - -40.0 (one register, u_ingest.word_count[0][18])
+     - 0
+     - n/a
+     - 196,242 um2 at global routing, 73% of the core with the partitions
+     - route-9.rst

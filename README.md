@@ -28,13 +28,15 @@ routes with 3,079 router markers left. Flat timing across the hierarchy gives -8
 -9.1 ps hold across the partitions' boundaries (-164.0 and -100.7 before the ECO), and
 -217.2 ps setup and -62.3 ps hold inside the write-back, whose split clock leaves came out
 earlier than the repair saw them. The top's power grid is redesigned for its next build
-(0e623c3), from 5.0% static drop to 1.2% in our own analysis of the grid. The top's whole
+(0e623c3, 6563aba), from 5.0% static drop to 1.3% in our own analysis of the grid fed at its bumps. The top's whole
 `signoff run` on the ECO's database gives SIGNOFF FAIL with 20 checks passed, equiv, rtl and
 structure among them; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing,
 lvs, drc, ir (the old grid) and gatesim miss, and every miss stands in `signoff/pending` with
 its figure (runs/route-8.rst). gatesim has passed since on the same netlists, 20 of 20 runs
 (`signoff run --only bench,gatesim`), once the testbench turned the design's assertions on only
-after the first core reset.
+after the first core reset. The top is being built again from its power grid stage with the
+clock leaves split at global routing (run top-k, runs/route-9.rst): global routing ended at
+-9.1 ps setup and -40.0 ps hold, at one register, with no overflow.
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
 | withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-5) or the top's final database (top-j-eco) | `scripts/audit_cells.py`, route-5 and top-j-eco |
 | SLVT share | at most 35% | partition 0.3% routed (route-5), top 2.6% after the ECO (top-j-eco) | `scripts/audit_cells.py`, route-5 and top-j-eco |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS (top-j and top-j-eco, old grid); the grid of 0e623c3, not yet built, 1.2% and 1.1% in our own analysis | signoff, route-5; runs/route-8.rst, top-j-eco |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS (top-j-eco, old grid fed over every M9 strap); the committed grid, not yet routed, fed at the bumps that sign-off now models, 1.30% and 1.02% in our own analysis | signoff, route-5; runs/route-8.rst, top-j-eco; runs/route-9.rst |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
 | top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 953.9 ps at SS with 187.6 ps of skew (24.0 ps at the 514 port registers), the partitions' registers about 951 ps (pins at 690.2 to 695.2 ps plus the view's 258.4 ps) | `scripts/clock_report.sh`, runs/route-8.rst, top-j-eco |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
