@@ -168,6 +168,42 @@ warning from the SPEF reader, so flat timing's check of unexpected open pins did
 The run failed on its hold miss alone (func FF, -62.3 ps). So that check is still not shown
 failing on any input, and the reader accepts a wrong connection silently.
 
+Flat timing in shift mode
+-------------------------
+
+Flat timing in shift mode counted 56,672 unconstrained endpoints: the SI and D pins of the
+lanes', adders' and decoder's registers in every partition, the psum SRAMs' write data, and
+the top's sum path and ingest. All lie behind clock gates. Held at 1, scan_en holds each gate's
+SE at 1, and OpenSTA then passes no clock edge through the gate. flat_timing.tcl now holds the
+163 gates' SE pins at 0 in shift mode, so the clock passes each gate on its enable, and scan_en
+stays at 1 everywhere else (the reader's warning 1521 on those pins is expected and passed
+over). Moving the case from the port to the scan flops' SE pins also cleared the count, but it
+freed scan_en in the logic that it feeds, so we kept the first form. On top-j-eco's views:
+
+.. list-table:: Flat timing in shift mode, top-j-eco
+   :header-rows: 1
+
+   * - corner
+     - unconstrained endpoints
+     - hold WNS (ps)
+     - across a boundary (ps)
+   * - SS, before (route-8)
+     - 56,672
+     - +3.6
+     - +8.8
+   * - SS, with the gates' SE at 0
+     - 0
+     - -5.1 (partition 5's xo_sum_data[23] to the sum path)
+     - -5.1
+   * - FF, before (route-8)
+     - 56,672
+     - -43.9
+     - -9.1
+   * - FF, with the gates' SE at 0
+     - 0
+     - -62.3 (the write-back path that misses in func mode too)
+     - -9.1
+
 Not run
 -------
 

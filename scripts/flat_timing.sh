@@ -73,8 +73,10 @@ for mode in $modes; do
             echo "FLAT-ERROR: $mode $corner: SPEF pins not connected in the netlist: $(echo $unexpected | head -c 300)"
             status=1
         fi
-        # 1010 is the asynchronous pair clk_core and clk_apb, which share no period.
-        if grep -E '^(Error|Warning)' "$run/log" | grep -v -E '^Warning (1655|1010):' | head -5 | grep . ; then
+        # 1010 is the asynchronous pair clk_core and clk_apb, which share no period. 1521 is a clock
+        # gate's SE, which shift mode holds at 0 against scan_en's 1.
+        if grep -E '^(Error|Warning)' "$run/log" | grep -v -E '^Warning (1655|1010):' \
+            | grep -v -E '^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin .*u_gate/SE\.$' | head -5 | grep . ; then
             echo "FLAT-ERROR: $mode $corner: errors or warnings in $run/log"
             status=1
         fi

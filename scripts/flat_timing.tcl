@@ -66,6 +66,20 @@ foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
 }
 
+# Held at 1, scan_en holds every clock gate's SE at 1 too, and OpenSTA then passes no clock edge
+# through the gate: the lanes', adders' and decoder's registers were left untimed in shift mode
+# (56,672 unconstrained endpoints). The gates' SE pins are held at 0 instead, so the clock passes
+# each gate on its enable as it passes it in shift, while scan_en stays at 1 everywhere else.
+if {$mode eq "shift"} {
+    set gate_enables {}
+    foreach pin [get_pins -hierarchical */SE] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend gate_enables $pin }
+    }
+    if {![llength $gate_enables]} { fail "no clock gate enable pins" }
+    set_case_analysis 0 $gate_enables
+    puts "scan_en: [llength $gate_enables] clock gate SE pins held at 0"
+}
+
 section annotation
 # A driver with no load has no net in the SPEF, so only loaded nets count.
 set threshold 10

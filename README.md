@@ -115,5 +115,3 @@ of its inputs' content and reruns only when that key changes.
   patterns and its variable indexes into multi-dimensional packed arrays. It passes on
   Yosys's elaboration of the same RTL (`--elaborated`), which CI runs. A rewrite of those
   constructs, proved equivalent module by module, is the first change after freeze.
-- Flat timing in shift mode counts 56,672 unconstrained endpoints, which we have not traced.
-  Sign-off's constrained check passed in both modes on top-j.
