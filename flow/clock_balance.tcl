@@ -297,6 +297,37 @@ proc balance_trunk {tag per_pad} {
 # after its leaf buffer, and at global routing hold repair left that register 87 ps short.
 proc split_clock_leaves {tag span_limit} {
     global block
+
+    # A repeater that the tree builder put on a leaf net puts that leaf's far sinks a stage
+    # deeper than the rest: on top-k two such leaves reached their registers 40 to 60 ps after
+    # the tree's 95% quantile. Each is taken out first, and its sinks join the leaf again.
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
+        set driver [net_driver $input]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set input_registers 0
+        foreach iterm [$input getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} { incr input_registers }
+        }
+        set sinks [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        set all_registers [expr {[llength $sinks] > 0}]
+        foreach iterm $sinks {
+            if {[[$iterm getMTerm] getName] ne "CLK"} { set all_registers 0 }
+        }
+        if {!$input_registers || !$all_registers} continue
+        foreach iterm $sinks { $iterm connect $input }
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "$tag: $removed repeaters taken off leaf nets"
+
     set split_count 0
     set split_nets 0
     foreach net [$block getNets] {

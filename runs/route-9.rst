@@ -75,6 +75,15 @@ that register's capture edge lies.
      - -39.97
      - 0
 
+Branch arrivals on top-k's global routing database, on placement estimates: median 923 ps,
+95% quantile 952 ps, 99% quantile 990 ps. The four latest branches (990 to 1,012 ps) are
+the repeaters that the tree builder put on two wide leaves (wire14663 behind
+clkbuf_leaf_105 in the write-back, wire14664 behind clkbuf_leaf_159 in the ingest) and the
+copies that the split made of them, a stage deeper than every other leaf. A trial that split
+the leaves in the tree stage instead, with the tree builder's repair of long clock nets run
+after the split, left one branch 403 ps later than the rest before the balance, which then
+placed 2,874 pads. We stopped it and kept the split at global routing.
+
 The ECO's hold repair after upsizing
 ------------------------------------
 
