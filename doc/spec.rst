@@ -694,6 +694,14 @@ nets are routed on M4 to M7 only, and global routing repeats the balance on its 
 branches are padded to within 10 ps of the 95th percentile of their clock, the partition pins
 to within 10 ps of the latest, and then the two sides, before any repair at that stage.
 
+Before that balance, global routing splits every leaf whose registers spread over more than
+60 um (width and height together). The tree builder's clusters, 50 um across when built,
+spread up to 280 um in the write-back, where the far register saw a 220 ps clock edge. The
+repeaters that the tree builder put on a leaf net come out first, since they left those
+registers a stage deeper than the rest. Each group of registers but the nearest then gets a
+copy of the leaf buffer, halfway between the leaf buffer and the group, and the balance pads
+the new leaves with the others. The ECO repeats the balance on extracted parasitics.
+
 clk_apb drives only the APB block at the west end. The core reset pipeline has its first
 register at the west end. Its second stage has a flop of its own for each partition and each
 top unit, so that no one flop drives every reset and clock gate enable across the die.

@@ -309,11 +309,11 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-k
      - top
      - 2f292f6 from the power grid stage (grid of 0e623c3, clock leaves split at global routing), synthesis and floorplan of top-j
-     - global routing; detailed routing started
-     - -9.1 (global route, after repair)
-     - -23.7
-     - -40.0 (one register, u_ingest.word_count[0][18])
+     - detailed routing; ECO started
+     - -9.1 (global route, after repair); -135.1 on extraction before the ECO
+     - -23.7 (global route); -20,595 on extraction
+     - -40.0 (global route, one register, u_ingest.word_count[0][18]); -101.8 on extraction
      - 0
-     - n/a
+     - 472 markers after the sixth pass
      - 196,242 um2 at global routing, 73% of the core with the partitions
      - route-9.rst

@@ -213,8 +213,30 @@ freed scan_en in the logic that it feeds, so we kept the first form. On top-j-ec
      - -62.3 (the write-back path that misses in func mode too)
      - -9.1
 
+Detailed routing and the ECO of top-k
+-------------------------------------
+
+Detailed routing took 3 h 40 min at eight threads (20.2 CPU hours, 21.7 GB at its peak), with
+22 minutes of it beside another eight-thread run. Its six passes left 36,838, 9,547, 7,986,
+1,478, 695 and 472 markers, against top-j's 34,725 to 257, and no antenna violation. 320 of
+the 472 markers lie between x = 600 and 700 um, in the write-back, most of them shorts (235 in
+all), so that window is crowded before any ECO. The ECO started at 7f4d3da, whose eco.tcl is
+HEAD's, with make holding top-k's earlier stages. On extraction, before its balance::
+
+    eco: before repair, on extracted parasitics
+    worst slack max -135.08
+    worst slack min -101.78
+    tns max -20594.87
+    eco: SS, clk_core, 304 branches, target 890.3 ps, latest 945.1 ps, 82.5 ps below the target
+
+against -150.5, -94.0 and -27,179 on top-j. The tree's registers again came some 40 ps earlier
+on extraction than on the routed estimate it was balanced on (target 890.3 against 932.1 ps),
+so the ECO's balance is still needed. The ECO was still running when this record was written,
+and no sign-off run was made on top-k.
+
 Not run
 -------
 
-No sign-off run was made on top-k in this pass. Its detailed routing started at the end of
-global routing and takes about 3.5 hours at eight threads.
+No sign-off run on top-k, and none of the project's own checks on it. Global routing of the
+leaf split with the repeaters taken out (56b9f41) ran on top-k's tree stage only, in a scratch
+build.

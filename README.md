@@ -36,7 +36,10 @@ its figure (runs/route-8.rst). gatesim has passed since on the same netlists, 20
 (`signoff run --only bench,gatesim`), once the testbench turned the design's assertions on only
 after the first core reset. The top is being built again from its power grid stage with the
 clock leaves split at global routing (run top-k, runs/route-9.rst): global routing ended at
--9.1 ps setup and -40.0 ps hold, at one register, with no overflow.
+-9.1 ps setup and -40.0 ps hold, at one register, with no overflow, and detailed routing with
+472 router markers. Its ECO had not finished when this was written, and no sign-off run has
+been made on it. The top's next build takes the grid of 6563aba and the leaf split of
+56b9f41.
 
 ## Targets and results
 
