@@ -309,10 +309,10 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-k
      - top
      - 2f292f6 from the power grid stage (grid of 0e623c3, clock leaves split at global routing), synthesis and floorplan of top-j
-     - detailed routing; ECO started
-     - -9.1 (global route, after repair); -135.1 on extraction before the ECO
+     - detailed routing; ECO repair done, its routing not finished
+     - -9.1 (global route, after repair); -135.1 on extraction before the ECO; +7.6 after the ECO's repair, unrouted
      - -23.7 (global route); -20,595 on extraction
-     - -40.0 (global route, one register, u_ingest.word_count[0][18]); -101.8 on extraction
+     - -40.0 (global route, one register, u_ingest.word_count[0][18]); -101.8 on extraction; +1.3 after the ECO's repair, unrouted
      - 0
      - 472 markers after the sixth pass
      - 196,242 um2 at global routing, 73% of the core with the partitions

@@ -231,8 +231,30 @@ HEAD's, with make holding top-k's earlier stages. On extraction, before its bala
 
 against -150.5, -94.0 and -27,179 on top-j. The tree's registers again came some 40 ps earlier
 on extraction than on the routed estimate it was balanced on (target 890.3 against 932.1 ps),
-so the ECO's balance is still needed. The ECO was still running when this record was written,
-and no sign-off run was made on top-k.
+so the ECO's balance is still needed.
+
+.. list-table:: The ECO before its routing, top-j-eco and top-k
+   :header-rows: 1
+
+   * - step
+     - top-j-eco setup / hold / TNS (ps)
+     - top-k setup / hold / TNS (ps)
+   * - on extraction
+     - -150.5 / -94.0 / -27,179
+     - -135.1 / -101.8 / -20,595
+   * - after the clock changes (top-j-eco: balance and leaf split; top-k: balance)
+     - -112.8 / -60.4 / -4,099
+     - -104.8 / -23.2 / -2,284
+   * - after repair, upsizing and (top-k) the second hold repair
+     - +10.1 / -7.0 / 0
+     - +7.6 / +1.3 / 0
+   * - cells new, moved or resized; nets that lose their wires
+     - 1,805; 2,178
+     - 1,358; 1,668
+
+The balance placed 314 pads on branches, 6 ahead of partition clock pins and 3 between the
+sides. Its routing passes were still running when this record was written, and no sign-off
+run was made on top-k.
 
 Not run
 -------

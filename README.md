@@ -37,8 +37,9 @@ its figure (runs/route-8.rst). gatesim has passed since on the same netlists, 20
 after the first core reset. The top is being built again from its power grid stage with the
 clock leaves split at global routing (run top-k, runs/route-9.rst): global routing ended at
 -9.1 ps setup and -40.0 ps hold, at one register, with no overflow, and detailed routing with
-472 router markers. Its ECO had not finished when this was written, and no sign-off run has
-been made on it. The top's next build takes the grid of 6563aba and the leaf split of
+472 router markers. Its ECO repaired timing to +7.6 ps setup and +1.3 ps hold on extraction,
+before routing 1,668 changed nets; that routing had not finished when this was written, and no
+sign-off run has been made on top-k. The top's next build takes the grid of 6563aba and the leaf split of
 56b9f41.
 
 ## Targets and results
