@@ -17,10 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 0.5 um apart the drop fed from the bumps was 0.2 to 0.5% higher.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set centres {}
+set partitions {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
+    if {[$master isBlock] && [$master getName] ni $::env(MACROS)} { lappend partitions $inst }
+}
+set centres {}
+foreach inst $partitions {
     set box [$inst getBBox]
     lappend centres [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
 }
@@ -40,9 +43,8 @@ puts "pdn: partition columns [format %.3f $column_step] um apart, M7 pairs every
 # between drift from the M6 straps by 0.05 um a strap. M8 leaves the 0.08 um track grid, which
 # would change the pitch to 5.44 um.
 set m6_ys {}
-foreach inst [$block getInsts] {
+foreach inst $partitions {
     set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] in $::env(MACROS)} continue
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set nearest {}
