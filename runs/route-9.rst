@@ -220,7 +220,9 @@ Detailed routing took 3 h 40 min at eight threads (20.2 CPU hours, 21.7 GB at it
 22 minutes of it beside another eight-thread run. Its six passes left 36,838, 9,547, 7,986,
 1,478, 695 and 472 markers, against top-j's 34,725 to 257, and no antenna violation. 320 of
 the 472 markers lie between x = 600 and 700 um, in the write-back, most of them shorts (235 in
-all), so that window is crowded before any ECO. The ECO started at 7f4d3da, whose eco.tcl is
+all), so that window is crowded before any ECO. ``runs/pictures/wge_top-top-k-droute.png``
+shows the routed database (9_droute.odb, drawn by flow/picture.tcl): the write-back's slot
+registers are the dense block towards the east end of the spine. The ECO started at 7f4d3da, whose eco.tcl is
 HEAD's, with make holding top-k's earlier stages. On extraction, before its balance::
 
     eco: before repair, on extracted parasitics
