@@ -21,6 +21,7 @@ cases-check:
 
 unit:
 	bash tests/unit/run.sh
+	bash tests/formal/run.sh && bash tests/formal/run.sh --selftest
 
 # The checks that run on every landing
 ci:

@@ -17,13 +17,15 @@ fi
 
 lane_files="rtl/partition/wge_leading_zero_count.sv rtl/partition/wge_lane.sv"
 adder_files="rtl/partition/wge_leading_zero_count.sv rtl/partition/wge_fp32_add.sv"
+sender_files="rtl/top/wge_load_sender.sv rtl/top/wge_gradient_address.sv rtl/common/wge_clock_gate.sv sim/models/ICGx1_ASAP7_75t_R.sv"
 common_files="rtl/common/wge_sram_256x64.sv rtl/common/wge_sram_64x256.sv rtl/common/wge_sync.sv rtl/common/wge_clock_gate.sv sim/models/fakeram_256x64.sv sim/models/fakeram7_64x256.sv sim/models/ICGx1_ASAP7_75t_R.sv"
 
-for bench in wge_lane_tb wge_fp32_add_tb wge_common_tb; do
+for bench in wge_lane_tb wge_fp32_add_tb wge_common_tb wge_load_sender_tb; do
     case $bench in
         wge_lane_tb) files=$lane_files ;;
         wge_fp32_add_tb) files=$adder_files ;;
         wge_common_tb) files=$common_files ;;
+        wge_load_sender_tb) files=$sender_files ;;
     esac
     rm -rf $out/obj/$bench
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -Mdir $out/obj/$bench --top-module $bench \

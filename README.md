@@ -62,7 +62,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 297.6 ps at SS, skew 77.6 ps, 54.2 ps at the port registers | `scripts/clock_report.sh`, route-5 |
 | top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 953.9 ps at SS with 187.6 ps of skew (24.0 ps at the 514 port registers), the partitions' registers about 951 ps (pins at 690.2 to 695.2 ps plus the view's 258.4 ps) | `scripts/clock_report.sh`, runs/route-8.rst, top-j-eco |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors without a test, see runs/route-6.rst) | runs/route-6.rst, c6bdc07's bench |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; of the two survivors, the load sender's is killed by a unit bench outside sign-off's count and the lane gate's is proved equivalent where its outputs are read (runs/route-10.rst) | `signoff run --only mutants` on b0c33ec's bench; `make unit` |
 
 The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
 8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
@@ -86,7 +86,7 @@ The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7
+read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3, and the ASAP7
 kit with its OpenROAD platform files (`$FLOW_HOME/platforms/asap7`). `make model` also needs
 Debian's `rumur`.
 
@@ -106,7 +106,7 @@ Debian's `rumur`.
 | `bash scripts/clock_report.sh LEVEL` | insertion delay and skew per clock, at the port registers and SRAM pins |
 | `bash scripts/netlist_throughput.sh` | the workload bench on the top's netlist with the partitions as RTL |
 | `make model` | the Murphi runs of the steal protocol (about 6 minutes, outside CI) |
-| `make unit` | unit benches of the lane, the FP32 adder and the wrappers |
+| `make unit` | unit benches of the lane, the FP32 adder, the wrappers and the load sender, and the proof of the lane clock-gate mutant (SymbiYosys) |
 | `make cases-check` | regenerates the test cases and compares them with the committed ones |
 | `make audit` | the cell audit of every netlist and database built |
 
