@@ -169,6 +169,12 @@ proc route_changes {} {
     index_cells
     set ring [expr {int($::env(ECO_CLEAR_RING) * 1000)}]
     if {$ring > 0} { clear_ring $ring }
+    if {$::env(ECO_ROUTE) eq "local"} {
+        release_marked $build/reports/9_droute_drc.rpt {}
+        global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+        route_locally
+        return
+    }
     global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
     set attempt 0
     while 1 {
@@ -191,6 +197,203 @@ proc route_changes {} {
     }
     set stream [open $build/reports/10_eco_drc.rpt]
     puts "eco: [regexp -all {violation type:} [read $stream]] router markers left"
+    close $stream
+}
+
+# Nets named by the markers of a router report lose their wires, those of the given nets alone
+# where the list is not empty
+proc release_marked {report only} {
+    global block
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set released {}
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        set names [regexp -all -inline {net:(\S+)} $sources]
+        set names [lmap {match name} $names { set name }]
+        if {[llength $only] && ![llength [lmap name $names { if {[dict exists $only $name]} { set name } else continue }]]} continue
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            dict set released $name 1
+        }
+    }
+    puts "eco: [dict size $released] nets named by the markers of [file tail $report] lose their wires"
+    return [dict size $released]
+}
+
+# Regular DEF wiring of one net, the tokens after + ROUTED, encoded on it as read_def does
+proc encode_wiring {net tokens} {
+    global block
+    set tech [$block getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set rule [$net getNonDefaultRule]
+    set index 0
+    set count [llength $tokens]
+    while {$index < $count} {
+        set token [lindex $tokens $index]
+        switch -- $token {
+            ROUTED - FIXED - COVER - NEW {
+                if {$token ne "NEW"} { set type $token }
+                set layer [$tech findLayer [lindex $tokens [expr {$index + 1}]]]
+                incr index 2
+                set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+                while {[lindex $tokens $index] in {TAPER TAPERRULE}} {
+                    if {[lindex $tokens $index] eq "TAPER"} {
+                        set layer_rule NULL
+                        incr index
+                    } else {
+                        set layer_rule [[$block findNonDefaultRule [lindex $tokens [expr {$index + 1}]]] getLayerRule $layer]
+                        incr index 2
+                    }
+                }
+                if {$layer_rule eq "NULL"} {
+                    $encoder newPath $layer $type
+                } else {
+                    $encoder newPath $layer $type $layer_rule
+                }
+            }
+            ( {
+                set close [lsearch -start $index -exact $tokens )]
+                lassign [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]] new_x new_y extension
+                if {$new_x ne "*"} { set x $new_x }
+                if {$new_y ne "*"} { set y $new_y }
+                if {$extension eq ""} {
+                    $encoder addPoint $x $y
+                } else {
+                    $encoder addPoint $x $y $extension
+                }
+                set index [expr {$close + 1}]
+            }
+            RECT {
+                $encoder addRect {*}[lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
+                incr index 7
+            }
+            default {
+                set via [$tech findVia $token]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    set via [$block findVia $token]
+                    if {$via eq "NULL"} {
+                        puts "FLOW-ERROR: wiring item $token of [$net getName] is neither a via nor handled"
+                        exit 1
+                    }
+                    $encoder addVia $via
+                }
+                incr index
+            }
+        }
+    }
+    $encoder end
+}
+
+# A via that the router made, from its DEF definition of rectangles
+proc add_via {tokens} {
+    global block
+    set tech [$block getTech]
+    set name [lindex $tokens 0]
+    if {[$block findVia $name] ne "NULL"} {
+        puts "FLOW-ERROR: the router's new via $name is already in the database"
+        exit 1
+    }
+    set via [odb::dbVia_create $block $name]
+    foreach {plus rect layer open_1 x1 y1 close_1 open_2 x2 y2 close_2} [lrange $tokens 1 end] {
+        if {$plus ne "+" || $rect ne "RECT"} {
+            puts "FLOW-ERROR: via $name has a definition other than rectangles: $tokens"
+            exit 1
+        }
+        odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+}
+
+# The nets without wires routed in a session of their own (flow/eco_route.tcl), with every other
+# net held as special wires, and their wires brought back. That router doesn't weigh every rule
+# against special wires: on a test its routes came out clean there, and check_drc here then found
+# a corner spacing against a held net. So each round ends with check_drc, and the nets of its
+# markers that touch the nets just routed are routed again, both sides, in the next round.
+proc route_locally {} {
+    global block build
+    set tech [$block getTech]
+    file mkdir $build/eco
+    set lefs [list $::platform/lef/asap7_tech_1x_201209.lef]
+    foreach flavor {R L SL} { lappend lefs $::platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+    lappend lefs {*}$::env(MACRO_LEFS) {*}$::env(BLOCK_LEF)
+
+    # Wire widths by layer and rule, for the held nets' special wires
+    set stream [open $build/eco/widths.txt w]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        puts $stream "[$layer getName] [$layer getWidth]"
+        foreach rule [$block getNonDefaultRules] {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL"} { puts $stream "[$rule getName] [$layer getName] [$layer_rule getWidth]" }
+        }
+    }
+    close $stream
+
+    set pin_retries 0
+    for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+        set prefix $build/eco/round$round
+        write_def $prefix.def
+        write_guides $prefix.guide
+        exec python3 flow/eco_def.py hold $prefix.def $build/eco/widths.txt $prefix.guide $prefix.held.def $prefix.held.guide >@ stdout 2>@ stderr
+        set log $build/logs/10_eco_round$round.log
+        set failed [catch {exec env ECO_LEFS=$lefs ECO_DEF=$prefix.held.def ECO_GUIDES=$prefix.held.guide ECO_DRC=$prefix.drc.rpt \
+            ECO_ROUTED=$prefix.routed.def openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco_route.tcl \
+            > $log 2>@1} error]
+        if {$failed} {
+            set stream [open $log]
+            set output [read $stream]
+            close $stream
+            if {[string match "*DRT-1231*" $output] && $pin_retries < 4} {
+                # A pin without access point: its cell's nets are routed too, and the round again
+                incr pin_retries
+                global_route -start_incremental
+                clear_named $output [expr {$pin_retries * 1000}]
+                global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+                incr round -1
+                continue
+            }
+            puts "FLOW-ERROR: the ECO's routing round $round stopped, see logs/10_eco_round$round.log: $error"
+            exit 1
+        }
+        exec python3 flow/eco_def.py take $prefix.held.def $prefix.routed.def $prefix.wires >@ stdout 2>@ stderr
+
+        set routed {}
+        set stream [open $prefix.wires]
+        foreach line [split [read $stream] "\n"] {
+            if {$line eq ""} continue
+            set tokens [regexp -all -inline {\S+} $line]
+            if {[lindex $tokens 0] eq "VIA"} {
+                add_via [lrange $tokens 1 end]
+                continue
+            }
+            set name [lindex $tokens 0]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+                puts "FLOW-ERROR: routed net $name is not a net without wires here"
+                exit 1
+            }
+            encode_wiring $net [lrange $tokens 1 end]
+            dict set routed [$net getName] 1
+        }
+        close $stream
+        puts "eco: round $round routed [dict size $routed] nets"
+
+        drt::check_drc_cmd $prefix.check.rpt 0 0 0 0 ""
+        if {$round == $::env(ECO_ROUTE_ROUNDS)} break
+        global_route -start_incremental
+        set released [release_marked $prefix.check.rpt $routed]
+        global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+        if {!$released} break
+    }
+    file copy -force $prefix.check.rpt $build/reports/10_eco_drc.rpt
+    set stream [open $build/reports/10_eco_drc.rpt]
+    puts "eco: [regexp -all {violation type:} [read $stream]] markers left by check_drc"
     close $stream
 }
 
@@ -291,7 +494,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX
 # Drivers of pins near the slew limit go one drive strength up. The rerouting below lengthens some
 # wires: in the partition _82737_/Y read 307 ps here and 339 ps after routing, over the library's
 # 320 ps. A 15 ps margin takes in about 25 nets there; 15 % on repair_design took in 114 pins.
-set slew_limit 320
+# The limit is that of the pin with the least slew slack, the library's default_max_transition.
+set slew_limit [sta::max_slew_check_limit]
 set slew_margin 15
 
 # Next stronger cell of the same function and threshold

@@ -59,7 +59,8 @@ STAGE_SETTINGS.cts := CLOCK_LAYER BLOCK_CLOCK CTS_MACRO_INSERTION CTS_BALANCE_LE
 STAGE_SETTINGS.groute := CLOCK_LAYER CLOCK_ROUTE_LAYERS CLOCK_LEAF_SPAN ROUTE_ADJUST BLOCK_CLOCK CTS_PAD_BUFFER CTS_BALANCE_TOLERANCE CTS_ROUTED_TOLERANCE CTS_ROUTED_QUANTILE MAX_FANOUT SETUP_MARGIN HOLD_MARGIN SETUP_REPAIR_ITERATIONS MAX_UTILIZATION MACROS BLOCK_LIBS
 STAGE_SETTINGS.droute := DROUTE_PASSES MACROS BLOCK_LIBS
 STAGE_SETTINGS.eco := ECO_SETUP_MARGIN ECO_CLEAR_RING BLOCK_CLOCK CTS_PAD_BUFFER CTS_BALANCE_TOLERANCE CTS_ROUTED_TOLERANCE \
-	CTS_ROUTED_QUANTILE HOLD_MARGIN HOLD_BUFFER PORT_BUFFER MAX_FANOUT SETUP_REPAIR_ITERATIONS MAX_UTILIZATION DROUTE_ITERATIONS MACROS BLOCK_LIBS
+	CTS_ROUTED_QUANTILE HOLD_MARGIN HOLD_BUFFER PORT_BUFFER MAX_FANOUT SETUP_REPAIR_ITERATIONS MAX_UTILIZATION DROUTE_ITERATIONS ECO_ROUTE ECO_ROUTE_ROUNDS \
+	BLOCK_LEF MACROS BLOCK_LIBS
 STAGE_SETTINGS.final := FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS MACROS BLOCK_LIBS
 
 block_libs = $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry))))
@@ -98,7 +99,7 @@ $(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flo
 $(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1)))
-$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
+$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/10_eco.odb)
 endef
 

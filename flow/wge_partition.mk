@@ -59,15 +59,20 @@ wge_partition.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 
 # Routing: capacity held back on each layer for the detailed router's pin access
 wge_partition.ROUTE_ADJUST := M2:0.3 M3:0.25 M4:0.2 M5:0.2 M6:0.1
-wge_partition.DROUTE_ITERATIONS := 64
 wge_partition.DROUTE_PASSES := 64
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_partition.ECO_SETUP_MARGIN := 10
 wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
-# Ring (um) around each changed cell whose nets are routed again
-wge_partition.ECO_CLEAR_RING := 1
+# The ECO routes its changed nets alone, with every other net held (flow/eco_route.tcl), in up to
+# three rounds of 20 router iterations. On the whole database, with the nets within 1 um and then
+# 5 um of each changed cell routed again after DRT-1231, a rebuild of route-5's flow on a new
+# machine left 1,088 markers after 64 iterations.
+wge_partition.ECO_CLEAR_RING := 0
+wge_partition.ECO_ROUTE := local
+wge_partition.ECO_ROUTE_ROUNDS := 3
+wge_partition.DROUTE_ITERATIONS := 20
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_partition.FINAL_SOURCE := 10_eco

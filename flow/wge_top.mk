@@ -99,14 +99,11 @@ wge_top.HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # of the wire stayed on M2 and the first pass of detailed routing left 70,165 markers.
 wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 # The detailed-routing stage stops after the router's iteration DROUTE_PASSES, which counts from 0
-# (six passes), and saves; the ECO stage's detailed routing fixes the markers left. In top-i each
-# pass took 26 to 53 minutes and six passes left 535 markers, after which the count fell by about
-# 30 a pass. The ECO's routing passes cover the whole die again: on top-j-eco its iterations 0
-# and 1 took 40 minutes each and left 18,718 and 3,079 markers, and its iteration 2 stopped on
-# DRT-1231. So the ECO's routing stops after its iteration 1 and leaves the markers to its count
-# and sign-off's DRC.
+# (six passes), and saves; the ECO stage routes the nets of the markers left with its own changes.
+# In top-i each pass took 26 to 53 minutes and six passes left 535 markers, after which the count
+# fell by about 30 a pass.
 wge_top.DROUTE_PASSES := 5
-wge_top.DROUTE_ITERATIONS := 1
+wge_top.DROUTE_ITERATIONS := 20
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
@@ -114,6 +111,11 @@ wge_top.ECO_SETUP_MARGIN := 10
 wge_top.PORT_BUFFER := BUFx4_ASAP7_75t_L
 # Only changed nets and the nets that the router names are routed again.
 wge_top.ECO_CLEAR_RING := 0
+# The ECO routes its changed nets alone, with every other net held (flow/eco_route.tcl). On the
+# whole database the router starts again from every net: on top-j-eco its iterations 0 and 1 took
+# 40 minutes each and left 18,718 and 3,079 markers.
+wge_top.ECO_ROUTE := local
+wge_top.ECO_ROUTE_ROUNDS := 3
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_top.FINAL_SOURCE := 10_eco
