@@ -165,10 +165,19 @@ proc clear_named {output ring} {
 # a 1 um ring took the wires off 21,877 nets besides the 4,145 changed ones, and the first
 # routing pass was not half done after 17 minutes.
 proc route_changes {} {
-    global build
+    global block build
     index_cells
     set ring [expr {int($::env(ECO_CLEAR_RING) * 1000)}]
     if {$ring > 0} { clear_ring $ring }
+    if {$::env(ECO_ROUTE) eq "all"} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "eco: every other net loses its wires too ($cleared), and keeps its global route"
+    }
     if {$::env(ECO_ROUTE) eq "local"} {
         release_marked $build/reports/9_droute_drc.rpt {}
         global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt

@@ -65,14 +65,16 @@ wge_partition.DROUTE_PASSES := 64
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_partition.ECO_SETUP_MARGIN := 10
 wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
-# The ECO routes its changed nets alone, with every other net held (flow/eco_route.tcl), in up to
-# three rounds of 20 router iterations. On the whole database, with the nets within 1 um and then
-# 5 um of each changed cell routed again after DRT-1231, a rebuild of route-5's flow on a new
-# machine left 1,088 markers after 64 iterations.
+# The ECO's router routes every net again from its global route (ECO_ROUTE all), as the detailed
+# routing stage did. With only the changed nets and those within 1 um and then 5 um of each
+# changed cell routed again on the whole database, a rebuild of route-5's flow on a new machine
+# left 1,088 markers after 64 iterations. With the changed nets routed alone and every other net
+# held (ECO_ROUTE local), its first round ended with 11 markers, and the ECO's session, holding
+# check_drc's data (38 GB on this database), was stopped for memory beside the second round.
 wge_partition.ECO_CLEAR_RING := 0
-wge_partition.ECO_ROUTE := local
-wge_partition.ECO_ROUTE_ROUNDS := 3
-wge_partition.DROUTE_ITERATIONS := 20
+wge_partition.ECO_ROUTE := all
+wge_partition.ECO_ROUTE_ROUNDS := 1
+wge_partition.DROUTE_ITERATIONS := 64
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_partition.FINAL_SOURCE := 10_eco
