@@ -343,6 +343,8 @@ proc route_locally {} {
     }
     close $stream
 
+    set baseline [check_markers $build/9_droute.odb $build/eco/baseline.rpt]
+    puts "eco: check_drc finds [llength $baseline] markers on the detailed routing stage's database"
     set pin_retries 0
     for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
         set prefix $build/eco/round$round
@@ -393,17 +395,48 @@ proc route_locally {} {
         close $stream
         puts "eco: round $round routed [dict size $routed] nets"
 
-        drt::check_drc_cmd $prefix.check.rpt 0 0 0 0 ""
-        if {$round == $::env(ECO_ROUTE_ROUNDS)} break
+        write_db $prefix.merged.odb
+        set markers [new_markers $prefix.merged.odb $prefix.check.rpt $baseline $prefix.new.rpt]
+        puts "eco: round $round leaves $markers markers that the detailed routing stage did not have"
+        if {$round == $::env(ECO_ROUTE_ROUNDS) || !$markers} break
         global_route -start_incremental
-        set released [release_marked $prefix.check.rpt $routed]
+        set released [release_marked $prefix.new.rpt $routed]
         global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
         if {!$released} break
     }
-    file copy -force $prefix.check.rpt $build/reports/10_eco_drc.rpt
-    set stream [open $build/reports/10_eco_drc.rpt]
-    puts "eco: [regexp -all {violation type:} [read $stream]] markers left by check_drc"
+    file copy -force $prefix.new.rpt $build/reports/10_eco_drc.rpt
+}
+
+# check_drc's markers on a database, in a session of its own: on the partition it held 38 GB,
+# which the ECO's session can't keep beside the router. It also reports false markers at the
+# edges of its tiles, so only the markers that it does not find on the detailed routing stage's
+# database count, written to a report of their own.
+proc check_markers {database report} {
+    global build
+    set failed [catch {exec env ECO_CHECK_DB=$database ECO_CHECK_REPORT=$report openroad -no_init -no_splash \
+        -threads $::env(THREADS) -exit flow/eco_check.tcl > $report.log 2>@1} error]
+    if {$failed || ![file exists $report]} {
+        puts "FLOW-ERROR: check_drc on [file tail $database] stopped, see $report.log: $error"
+        exit 1
+    }
+    set stream [open $report]
+    set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $stream]]
     close $stream
+    return $markers
+}
+
+proc new_markers {database report baseline new_report} {
+    set before {}
+    foreach marker $baseline { dict set before [regsub {srcs:[^\n]*} $marker {}] 1 }
+    set stream [open $new_report w]
+    set count 0
+    foreach marker [check_markers $database $report] {
+        if {[dict exists $before [regsub {srcs:[^\n]*} $marker {}]]} continue
+        puts $stream $marker
+        incr count
+    }
+    close $stream
+    return $count
 }
 
 # Timing changes from here on

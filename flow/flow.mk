@@ -99,7 +99,7 @@ $(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flo
 $(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1)))
-$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
+$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
 $(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/10_eco.odb)
 endef
 
