@@ -733,6 +733,34 @@ each partition at 46.7 mW (its logic and its SRAMs) and no other load, gives 1.3
 and 1.02% on VSS at the bumps, against the top's 1.5%. With the pairs 0.5 um apart and M8 on
 the track grid it gave 1.72% and 1.74%.
 
+Timing ECO
+~~~~~~~~~~
+
+Each level ends with an ECO on its routed database, timed on its own extraction. The top first
+balances its clock again. Both then buffer ports that meet logic and inputs that miss hold at
+their registers, repair setup and hold, and upsize the drivers of pins within 15 ps of the slew
+limit. The new and resized cells are legalized with every other cell locked, and the nets that
+they touch lose their wires.
+
+The partition then takes every other signal net's wires off too and keeps its global route, so
+that the ECO's detailed routing works as the detailed routing stage does. Routing only the
+changed nets on the whole database made the router start again from every net without clearing
+what it found: on the top that took 4.6 CPU hours and left 18,718 markers, and on the partition,
+rebuilt on a new machine, it left 1,088.
+
+The top's detailed routing takes hours, so the top routes its changed nets alone, in a session
+of their own on a DEF of the patched database in which every other signal net has become a special
+net with its wires as special wires. The router goes round them and leaves them as they are, and
+the routed nets' DEF wiring is then encoded back on the database. That router does not weigh
+every rule against special wires (a corner spacing against a held net slipped through on a
+test), so each round ends with check_drc, in a session of its own since it needs about 38 GB on
+the partition. check_drc also reports markers that the router does not: on the partition's
+detailed routing, which the router ended with none, it finds 698, every one on an edge of its
+3.99 um tiles. So only markers that it does not find on the detailed routing stage's database
+count. The nets of each new marker that touches a net just routed, on both sides, go
+into the next round, up to three. The first round also takes the nets of the markers that the
+top's detailed routing left.
+
 Sizes
 -----
 

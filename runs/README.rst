@@ -317,3 +317,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 472 markers after the sixth pass
      - 196,242 um2 at global routing, 73% of the core with the partitions
      - route-9.rst
+   * - route-10
+     - partition
+     - b0c33ec's flow rebuilt on a new machine (RTL to views); ECO again at 30f9ea6 (every net routed again)
+     - GDS, views and a whole sign-off run: FAIL on slack, clocks (one port register) and electrical (2 slew pins)
+     - -1.2 (global route, after repair); -26.2 on extraction; +11.8 after the ECO's repair, unrouted; -19.2 (sign-off)
+     - -67.4 (sign-off, 9 endpoints)
+     - +8.9 (global route); +7.4 (sign-off, FF)
+     - 0
+     - 0 markers after detailed routing; 1,088 after b0c33ec's ECO routing; 0 after 30f9ea6's, signoff routing and drc pass
+     - 6,949.6 (sign-off)
+     - route-10.rst
+   * - top-l
+     - top
+     - b0c33ec's flow from synthesis (grid of 6563aba, leaf split of 56b9f41), with route-10's first partition views
+     - global routing; detailed routing stopped for memory
+     - -10.3 (global route, after repair)
+     - -29.7
+     - +9.2
+     - 0
+     - n/a
+     - 196,112 um2 at global routing, 73% of the core with the partitions
+     - route-10.rst

@@ -16,31 +16,27 @@ along the north edge in facing pairs, the logic below them, pins on the south ed
 eight partitions around the 81 um spine, the ingest at the west end, the crossbar at the
 centre, the write-back's slot registers towards the east end.
 
-**Status: the partition is signed off; the top is not.** The RTL was frozen at a3bba6e and
-changed three times since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses
-named in runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition, built at
-91e0c6e (run route-5), passes its whole `signoff run` (SIGNOFF PASS, setup +5.8 ps, hold
-+4.8 ps). A rebuild at 92c73a0 gave the same final database and views byte for byte, and its ECO
-stage at 2f245d8 the same database again.
-The top, routed in detail at 92c73a0 (run top-j), has had its ECO (run top-j-eco, bc8d376):
-the clock balanced again on extracted parasitics, wide clock leaves split, and repair. It
-routes with 3,079 router markers left. Flat timing across the hierarchy gives -81.0 ps setup and
--9.1 ps hold across the partitions' boundaries (-164.0 and -100.7 before the ECO), and
--217.2 ps setup and -62.3 ps hold inside the write-back, whose split clock leaves came out
-earlier than the repair saw them. The top's power grid is redesigned for its next build
-(0e623c3, 6563aba), from 5.0% static drop to 1.3% in our own analysis of the grid fed at its bumps. The top's whole
-`signoff run` on the ECO's database gives SIGNOFF FAIL with 20 checks passed, equiv, rtl and
-structure among them; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing,
-lvs, drc, ir (the old grid) and gatesim miss, and every miss stands in `signoff/pending` with
-its figure (runs/route-8.rst). gatesim has passed since on the same netlists, 20 of 20 runs
-(`signoff run --only bench,gatesim`), once the testbench turned the design's assertions on only
-after the first core reset. The top is being built again from its power grid stage with the
-clock leaves split at global routing (run top-k, runs/route-9.rst): global routing ended at
--9.1 ps setup and -40.0 ps hold, at one register, with no overflow, and detailed routing with
-472 router markers. Its ECO repaired timing to +7.6 ps setup and +1.3 ps hold on extraction,
-before routing 1,668 changed nets; that routing had not finished when this was written, and no
-sign-off run has been made on top-k. The top's next build takes the grid of 6563aba and the leaf split of
-56b9f41.
+**Status: neither level is signed off.** The RTL was frozen at a3bba6e and changed three times
+since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses named in
+runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition passed its whole `signoff
+run` at 91e0c6e (run route-5, SIGNOFF PASS, setup +5.8 ps, hold +4.8 ps), but that database
+was on a machine that has since been replaced. Rebuilt from the committed files on a new machine
+(run route-10, runs/route-10.rst), the partition's ECO left 1,088 router markers, so its ECO now
+routes every net again from its global route (30f9ea6). That routes clean, and the whole sign-off
+run then fails on three items only: setup -19.2 ps at SS on 9 of 16,716 endpoints, 2 pins 10.7 ps
+over the slew limit, and the clock skew at one of 479 port registers (56.6 ps against 55.6 ps).
+The ECO's repair had timed the wires before they were routed again (+11.8 ps). These misses stand
+in `signoff/pending`.
+
+The top's last whole sign-off run (top-j-eco, bc8d376, runs/route-8.rst) gave SIGNOFF FAIL with
+20 checks passed; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing, lvs, drc
+and ir miss, and every miss stands in `signoff/pending` with its figure. gatesim has passed since
+on the same netlists, 20 of 20 runs. The top was built again on the new machine from synthesis
+with the power grid of 6563aba and the clock leaves split at global routing (run top-l): global
+routing ended at -10.3 ps setup and +9.2 ps hold with no overflow, and its detailed routing (about
+3 h 40 min at eight threads) was stopped for memory beside the partition's ECO. Its ECO is to
+route the changed nets alone, with every other net held as special wires (787992b, e78edbd),
+which has run on the partition through its first round but not yet to its end on a level.
 
 ## Targets and results
 
@@ -48,8 +44,8 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run); top -217.2 ps (whole sign-off run after the ECO), -81.0 ps across the partitions' boundaries in flat timing | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-8.rst, top top-j-eco (bc8d376) |
-| hold at SS and FF | met | partition +4.8 ps (whole sign-off run); top -62.3 ps at FF (whole sign-off run after the ECO), -9.1 ps across the boundaries in flat timing | runs/route-5.rst, route-5; runs/route-8.rst, top-j-eco |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run, route-5), -19.2 ps rebuilt on a new machine (route-10); top -217.2 ps (whole sign-off run after the ECO), -81.0 ps across the partitions' boundaries in flat timing | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-10.rst, route-10 (30f9ea6); runs/route-8.rst, top top-j-eco (bc8d376) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run, route-5), +7.4 ps at FF (route-10); top -62.3 ps at FF (whole sign-off run after the ECO), -9.1 ps across the boundaries in flat timing | runs/route-5.rst, route-5; runs/route-10.rst, route-10; runs/route-8.rst, top-j-eco |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-j-eco) | bench workload; `scripts/netlist_throughput.sh` on top-j-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
