@@ -352,7 +352,7 @@ proc route_locally {} {
         write_guides $prefix.guide
         exec python3 flow/eco_def.py hold $prefix.def $build/eco/widths.txt $prefix.guide $prefix.held.def $prefix.held.guide >@ stdout 2>@ stderr
         set log $build/logs/10_eco_round$round.log
-        set failed [catch {exec env ECO_LEFS=$lefs ECO_DEF=$prefix.held.def ECO_GUIDES=$prefix.held.guide ECO_DRC=$prefix.drc.rpt \
+        set failed [catch {exec env ECO_LEFS=$lefs ECO_LAYERS=$::bottom_layer-$::top_layer ECO_DEF=$prefix.held.def ECO_GUIDES=$prefix.held.guide ECO_DRC=$prefix.drc.rpt \
             ECO_ROUTED=$prefix.routed.def openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco_route.tcl \
             > $log 2>@1} error]
         if {$failed} {

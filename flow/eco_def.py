@@ -4,6 +4,9 @@ import argparse
 import re
 import sys
 
+# Statuses that begin a net's wiring
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
 
 def sections(text):
     """Start and end offsets of the NETS and SPECIALNETS sections."""
@@ -30,12 +33,12 @@ def split_entry(entry):
     wiring = []
     index = 2
     while index < len(tokens):
-        if tokens[index] == "+" and index + 1 < len(tokens) and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+        if tokens[index] == "+" and index + 1 < len(tokens) and tokens[index + 1] in WIRING:
             wiring = tokens[index + 1:]
             rest = []
             # Options after the wiring, such as + USE, stay with the head
             for position, token in enumerate(wiring):
-                if token == "+" and position + 1 < len(wiring) and wiring[position + 1] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                if token == "+" and position + 1 < len(wiring) and wiring[position + 1] not in WIRING:
                     rest = wiring[position:]
                     wiring = wiring[:position]
                     break

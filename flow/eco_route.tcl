@@ -5,10 +5,8 @@ foreach path $::env(ECO_LEFS) { read_lef $path }
 read_def $::env(ECO_DEF)
 read_guides $::env(ECO_GUIDES)
 
-set block [ord::get_db_block]
-set tech [$block getTech]
-set bottom_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+# The DEF carries no routing layer range, so the level's comes from eco.tcl. Read from the block
+# here, it was the kit's whole stack, and the partition's rerouted nets reached M7.
+set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
 write_def $::env(ECO_ROUTED)
