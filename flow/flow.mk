@@ -63,8 +63,10 @@ STAGE_SETTINGS.eco := ECO_SETUP_MARGIN ECO_CLEAR_RING BLOCK_CLOCK CTS_PAD_BUFFER
 	BLOCK_LEF MACROS BLOCK_LIBS
 STAGE_SETTINGS.final := FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS MACROS BLOCK_LIBS
 
-block_libs = $(foreach entry,$($(1).BLOCK_LIBS),$(lastword $(subst :, ,$(entry))))
-settings = $(foreach name,$(STAGE_SETTINGS.$(2)),'$(name)=$($(1).$(name))')
+# A setting of one stage: LEVEL.STAGE.NAME where the level gives it, else LEVEL.NAME
+setting = $(if $(filter undefined,$(origin $(1).$(2).$(3))),$($(1).$(3)),$($(1).$(2).$(3)))
+block_libs = $(foreach entry,$(call setting,$(1),$(2),BLOCK_LIBS),$(lastword $(subst :, ,$(entry))))
+settings = $(foreach name,$(STAGE_SETTINGS.$(2)),'$(name)=$(call setting,$(1),$(2),$(name))')
 macro_libs = $(foreach name,$($(1).MACROS),$(KIT)/lib/NLDM/$(name).lib)
 macro_lefs = $(foreach name,$($(1).MACROS),$(KIT)/lef/$(name).lef)
 flow_env = LEVEL=$(1) TOP=$(1) BUILD=$(FLOW_BUILD)/$(1) LIB_DIR=$(LIB_DIR) THREADS=$(FLOW_THREADS) \
@@ -95,11 +97,11 @@ $(call stage,$(1),floorplan,2_floorplan,$($(1).FLOORPLAN),$(FLOW_BUILD)/$(1)/1_s
 $(call stage,$(1),pdn,3_pdn,$($(1).PDN),$(FLOW_BUILD)/$(1)/2_floorplan.odb)
 $(call stage,$(1),taps,4_taps,flow/taps.tcl,$(FLOW_BUILD)/$(1)/3_pdn.odb)
 $(call stage,$(1),scan,5_scan,flow/scan.tcl,$(FLOW_BUILD)/$(1)/4_taps.odb)
-$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)))
-$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
-$(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
-$(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1)))
-$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1)) $($(1).BLOCK_CLOCK))
+$(call stage,$(1),place,6_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/5_scan.odb flow/paths.tcl $($(1).SDC) $(call block_libs,$(1),place))
+$(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1),cts) $(call setting,$(1),cts,BLOCK_CLOCK))
+$(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1),groute) $(call setting,$(1),groute,BLOCK_CLOCK))
+$(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1),droute))
+$(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1),eco) $(call setting,$(1),eco,BLOCK_CLOCK))
 $(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/10_eco.odb)
 endef
 
@@ -151,7 +153,9 @@ $(FLOW_BUILD)/$(1)/views/$(1).spef: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD
 $(FLOW_BUILD)/$(1)/views/abstract.key: FORCE flow/abstract.tcl flow/common.tcl
 	@flow/stamp.sh $$@ flow/abstract.tcl flow/common.tcl $$(call settings,$(1),floorplan)
 
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/abstract.key
+# The abstract is drawn from the floorplan's pins, obstructions and straps alone, so it is written
+# from the database that the level above starts on (PLAN_SOURCE), which has the same floorplan.
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/$(or $($(1).PLAN_SOURCE),11_final).odb $(FLOW_BUILD)/$(1)/views/abstract.key
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) abstract"
 	@env $$(call flow_env,$(1),floorplan) VIEW_DB=$$< VIEW=$$@ $(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/12_abstract.log 2>&1 \
@@ -164,26 +168,43 @@ $(1)-views: $(foreach kind,gds v spef lef func.sdc shift.sdc,$(FLOW_BUILD)/$(1)/
 	$(foreach entry,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(word 1,$(subst :, ,$(entry))).lib)
 endef
 
-# $(1) level, $(2) view name, $(3) corner
+# $(1) level, $(2) view name, $(3) corner, $(4) folder, $(5) database stage
 define view_lib
-$(FLOW_BUILD)/$(1)/views/$(2).key: FORCE flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
-	@flow/stamp.sh $$@ flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt $$(call settings,$(1),place)
+$(FLOW_BUILD)/$(1)/$(4)/$(2).key: FORCE flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
+	@flow/stamp.sh $$@ flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt $$(call settings,$(1),final)
 
-$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/11_final.odb $(FLOW_BUILD)/$(1)/views/$(1).spef $(FLOW_BUILD)/$(1)/views/$(2).key
+$(FLOW_BUILD)/$(1)/$(4)/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/$(5).odb $(FLOW_BUILD)/$(1)/$(4)/$(1).spef $(FLOW_BUILD)/$(1)/$(4)/$(2).key
 	@mkdir -p $$(@D)
-	@echo "flow: $(1) $(2) view"
-	@env $$(call flow_env,$(1),place) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW_DB=$$< VIEW_SPEF=$(FLOW_BUILD)/$(1)/views/$(1).spef VIEW=$$@ \
-		$(OPENROAD) flow/timing_model.tcl > $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log; exit 1; }
-	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_$(2)_view.log
+	@echo "flow: $(1) $(2) view in $(4)"
+	@env $$(call flow_env,$(1),final) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW_DB=$$< VIEW_SPEF=$(FLOW_BUILD)/$(1)/$(4)/$(1).spef VIEW=$$@ \
+		$(OPENROAD) flow/timing_model.tcl > $(FLOW_BUILD)/$(1)/logs/12_$(4)_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/12_$(4)_$(2)_view.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_$(4)_$(2)_view.log
 	@test -s $$@
 
 # The mean clock arrival at the level's registers, written beside the Liberty view
-$(FLOW_BUILD)/$(1)/views/$(1)_$(2).clock: $(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib
+$(FLOW_BUILD)/$(1)/$(4)/$(1)_$(2).clock: $(FLOW_BUILD)/$(1)/$(4)/$(1)_$(2).lib
 	@test -s $$@
 endef
 
+# Timing views of a level's routed database ahead of its ECO (PLAN_SOURCE), on which the level above
+# is placed, clock-balanced and routed while the level's ECO runs. The level above reads the final
+# views from its own ECO on.
+define plan_views
+$(FLOW_BUILD)/$(1)/plan/spef.key: FORCE flow/spef.tcl flow/common.tcl
+	@flow/stamp.sh $$@ flow/spef.tcl flow/common.tcl
+
+$(FLOW_BUILD)/$(1)/plan/$(1).spef: $(FLOW_BUILD)/$(1)/$($(1).PLAN_SOURCE).odb $(FLOW_BUILD)/$(1)/plan/spef.key
+	@mkdir -p $$(@D)
+	@echo "flow: $(1) spef in plan"
+	@env $$(call flow_env,$(1),final) SPEF_DB=$$< SPEF_OUT=$$@ $(OPENROAD) flow/spef.tcl > $(FLOW_BUILD)/$(1)/logs/12_plan_spef.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/12_plan_spef.log; exit 1; }
+	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_plan_spef.log
+endef
+
 $(foreach name,$(LEVELS),$(eval $(call views,$(name))))
-$(foreach name,$(LEVELS),$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,$(name),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))))
+$(foreach name,$(LEVELS),$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,$(name),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),views,11_final))))
+$(foreach name,$(LEVELS),$(if $($(name).PLAN_SOURCE),$(eval $(call plan_views,$(name)))))
+$(foreach name,$(LEVELS),$(if $($(name).PLAN_SOURCE),$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,$(name),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),plan,$($(name).PLAN_SOURCE))))))
 
 # A small picture of each placed level
 define picture

@@ -78,5 +78,8 @@ wge_partition.DROUTE_ITERATIONS := 64
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_partition.FINAL_SOURCE := 10_eco
+
+# The top starts on the views of the routed database
+wge_partition.PLAN_SOURCE := 9_droute
 wge_partition.FILL_CELLS := $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 wge_partition.PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*

@@ -10,10 +10,14 @@ wge_top.SYNTH_KEEP := wge_load_register
 wge_top.CLOCK_PERIOD := 1111
 wge_top.MACROS := fakeram_256x64 fakeram7_64x256
 
-# The placed partition's views
+# The partition's views. The top is placed, clock-balanced and routed on the timing views of the
+# partition's routed database (plan/), so that the partition's ECO runs beside it; the top's ECO
+# balances and repairs on the final views, which its final database and sign-off read too.
 wge_top.BLOCK_LEF := $(FLOW_BUILD)/wge_partition/views/wge_partition.lef
 wge_top.BLOCK_GDS := $(FLOW_BUILD)/wge_partition/views/wge_partition.gds
-wge_top.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/views/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/views/wge_partition_fast.lib
+wge_top.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/plan/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/plan/wge_partition_fast.lib
+wge_top.eco.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/views/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/views/wge_partition_fast.lib
+wge_top.final.BLOCK_LIBS := $(wge_top.eco.BLOCK_LIBS)
 
 # Floorplan
 wge_top.FLOORPLAN := flow/floorplan_top.tcl
@@ -72,7 +76,8 @@ wge_top.CTS_MACRO_INSERTION := 1
 wge_top.CTS_BALANCE_LEVELS := 1
 # Partition trunk: BUFx12 repeaters at most 120 um apart along the spine; LVT pads balance the
 # partitions' registers against the top's own within 5 ps at SS
-wge_top.BLOCK_CLOCK := $(FLOW_BUILD)/wge_partition/views/wge_partition_slow.clock
+wge_top.BLOCK_CLOCK := $(FLOW_BUILD)/wge_partition/plan/wge_partition_slow.clock
+wge_top.eco.BLOCK_CLOCK := $(FLOW_BUILD)/wge_partition/views/wge_partition_slow.clock
 wge_top.TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 wge_top.TRUNK_SEGMENT := 120
 wge_top.CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
