@@ -1,7 +1,10 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then route what changed
+# Timing ECO on the routed database: repair on extracted parasitics, then route what changed.
+# Stage eco2 runs it again on the first ECO's database.
 source flow/common.tcl
-set source_db $build/9_droute.odb
-set spef $build/reports/9_droute.spef
+set stage_source [dict get {eco 9_droute eco2 10_eco} $::env(STAGE)]
+set stage_output [dict get {eco 10_eco eco2 10_eco2} $::env(STAGE)]
+set source_db $build/$stage_source.odb
+set spef $build/reports/$stage_source.spef
 exec env SPEF_DB=$source_db SPEF_OUT=$spef openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/spef.tcl >@ stdout 2>@ stderr
 
 read_db $source_db
@@ -13,6 +16,13 @@ puts "eco: before repair, on extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Nets that the repair makes or changes lose their extracted parasitics, and are then estimated from
+# placement. Without an estimate they counted as no wire, and on route-10 the first ECO's repair
+# read +11.8 ps where sign-off then read -19.2 ps.
+est::set_parasitics_src placement
+puts "eco: changed nets estimated from placement"
+report_worst_slack -max
 
 set block [ord::get_db_block]
 set tech [$block getTech]
@@ -165,30 +175,32 @@ proc clear_named {output ring} {
 # a 1 um ring took the wires off 21,877 nets besides the 4,145 changed ones, and the first
 # routing pass was not half done after 17 minutes.
 proc route_changes {} {
-    global block build
+    global block build stage_source stage_output
     index_cells
     set ring [expr {int($::env(ECO_CLEAR_RING) * 1000)}]
     if {$ring > 0} { clear_ring $ring }
     if {$::env(ECO_ROUTE) eq "all"} {
         set cleared 0
+        # Clock nets keep their wires, as in the ring. Routed again on route-10, they moved the
+        # clock of a port register 57 ps from the mean, over sign-off's port skew limit.
         foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_clock_net $net]} continue
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
-        puts "eco: every other net loses its wires too ($cleared), and keeps its global route"
+        puts "eco: every other net but the clock nets loses its wires too ($cleared), and keeps its global route"
     }
     if {$::env(ECO_ROUTE) eq "local"} {
-        release_marked $build/reports/9_droute_drc.rpt {}
-        global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+        release_marked $build/reports/${stage_source}_drc.rpt {}
+        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
         route_locally
         return
     }
-    global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
     set attempt 0
     while 1 {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]
+        set failed [catch {detailed_route -output_drc $build/reports/${stage_output}_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1} error]
         set output [utl::teeStringEnd]
         if {!$failed} break
         incr attempt
@@ -202,9 +214,9 @@ proc route_changes {} {
         } else {
             clear_named $output [expr {$attempt * 1000}]
         }
-        global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
     }
-    set stream [open $build/reports/10_eco_drc.rpt]
+    set stream [open $build/reports/${stage_output}_drc.rpt]
     puts "eco: [regexp -all {violation type:} [read $stream]] router markers left"
     close $stream
 }
@@ -324,15 +336,16 @@ proc add_via {tokens} {
 # a corner spacing against a held net. So each round ends with check_drc, and the nets of its
 # markers that touch the nets just routed are routed again, both sides, in the next round.
 proc route_locally {} {
-    global block build
+    global block build source_db stage_output
     set tech [$block getTech]
-    file mkdir $build/eco
+    set work $build/eco/$stage_output
+    file mkdir $work
     set lefs [list $::platform/lef/asap7_tech_1x_201209.lef]
     foreach flavor {R L SL} { lappend lefs $::platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
     lappend lefs {*}$::env(MACRO_LEFS) {*}$::env(BLOCK_LEF)
 
     # Wire widths by layer and rule, for the held nets' special wires
-    set stream [open $build/eco/widths.txt w]
+    set stream [open $work/widths.txt w]
     foreach layer [$tech getLayers] {
         if {[$layer getType] ne "ROUTING"} continue
         puts $stream "[$layer getName] [$layer getWidth]"
@@ -343,15 +356,13 @@ proc route_locally {} {
     }
     close $stream
 
-    set baseline [check_markers $build/9_droute.odb $build/eco/baseline.rpt]
-    puts "eco: check_drc finds [llength $baseline] markers on the detailed routing stage's database"
     set pin_retries 0
     for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
-        set prefix $build/eco/round$round
+        set prefix $work/round$round
         write_def $prefix.def
         write_guides $prefix.guide
-        exec python3 flow/eco_def.py hold $prefix.def $build/eco/widths.txt $prefix.guide $prefix.held.def $prefix.held.guide >@ stdout 2>@ stderr
-        set log $build/logs/10_eco_round$round.log
+        exec python3 flow/eco_def.py hold $prefix.def $work/widths.txt $prefix.guide $prefix.held.def $prefix.held.guide >@ stdout 2>@ stderr
+        set log $build/logs/${stage_output}_round$round.log
         set failed [catch {exec env ECO_LEFS=$lefs ECO_LAYERS=$::bottom_layer-$::top_layer ECO_DEF=$prefix.held.def ECO_GUIDES=$prefix.held.guide ECO_DRC=$prefix.drc.rpt \
             ECO_ROUTED=$prefix.routed.def openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco_route.tcl \
             > $log 2>@1} error]
@@ -364,16 +375,17 @@ proc route_locally {} {
                 incr pin_retries
                 global_route -start_incremental
                 clear_named $output [expr {$pin_retries * 1000}]
-                global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+                global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
                 incr round -1
                 continue
             }
-            puts "FLOW-ERROR: the ECO's routing round $round stopped, see logs/10_eco_round$round.log: $error"
+            puts "FLOW-ERROR: the ECO's routing round $round stopped, see logs/${stage_output}_round$round.log: $error"
             exit 1
         }
         exec python3 flow/eco_def.py take $prefix.held.def $prefix.routed.def $prefix.wires >@ stdout 2>@ stderr
 
         set routed {}
+        set boxes {}
         set stream [open $prefix.wires]
         foreach line [split [read $stream] "\n"] {
             if {$line eq ""} continue
@@ -391,29 +403,84 @@ proc route_locally {} {
             }
             encode_wiring $net [lrange $tokens 1 end]
             dict set routed [$net getName] 1
+            lappend boxes [wiring_box [lrange $tokens 1 end]]
         }
         close $stream
-        puts "eco: round $round routed [dict size $routed] nets"
+        set stream [open $prefix.drc.rpt]
+        set router_markers [regexp -all {violation type:} [read $stream]]
+        close $stream
+        puts "eco: round $round routed [dict size $routed] nets, and its router left $router_markers markers"
 
         write_db $prefix.merged.odb
-        set markers [new_markers $prefix.merged.odb $prefix.check.rpt $baseline $prefix.new.rpt]
-        puts "eco: round $round leaves $markers markers that the detailed routing stage did not have"
+        set windows [merge_windows $boxes 1000]
+        set stream [open $prefix.windows w]
+        foreach window $windows { puts $stream $window }
+        close $stream
+        set markers 0
+        close [open $prefix.new.rpt w]
+        if {[llength $windows]} { set markers [new_markers $source_db $prefix.merged.odb $prefix.windows $prefix.new.rpt] }
+        puts "eco: round $round leaves $markers markers in [llength $windows] windows around its nets that the ECO's source database did not have"
         if {$round == $::env(ECO_ROUTE_ROUNDS) || !$markers} break
         global_route -start_incremental
         set released [release_marked $prefix.new.rpt $routed]
-        global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
         if {!$released} break
     }
-    file copy -force $prefix.new.rpt $build/reports/10_eco_drc.rpt
+    file copy -force $prefix.new.rpt $build/reports/${stage_output}_drc.rpt
 }
 
-# check_drc's markers on a database, in a session of its own: on the partition it held 38 GB,
-# which the ECO's session can't keep beside the router. It also reports false markers at the
-# edges of its tiles, so only the markers that it does not find on the detailed routing stage's
-# database count, written to a report of their own.
-proc check_markers {database report} {
-    global build
-    set failed [catch {exec env ECO_CHECK_DB=$database ECO_CHECK_REPORT=$report openroad -no_init -no_splash \
+# Bounding box of a net's DEF wiring, in database units. A patch's RECT is relative to its point.
+proc wiring_box {tokens} {
+    set xs {}
+    set ys {}
+    foreach index [lsearch -all -exact $tokens "("] {
+        if {$index > 0 && [lindex $tokens [expr {$index - 1}]] eq "RECT"} continue
+        lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 2}]] x y
+        if {$x ne "*"} { lappend xs $x }
+        if {$y ne "*"} { lappend ys $y }
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Boxes grown by a margin and merged where they overlap
+proc merge_windows {boxes margin} {
+    set windows [lmap box $boxes {
+        lassign $box x1 y1 x2 y2
+        list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+    }]
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            set found -1
+            for {set index 0} {$index < [llength $result]} {incr index} {
+                lassign [lindex $result $index] a1 b1 a2 b2
+                if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+                    set found $index
+                    break
+                }
+            }
+            if {$found < 0} {
+                lappend result $window
+                continue
+            }
+            lset result $found [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+            set merged 1
+        }
+        set windows $result
+    }
+    return $windows
+}
+
+# check_drc's markers on a database in the given windows, in a session of its own: on the whole
+# partition it held 38 GB, which the ECO's session can't keep beside the router, and a window of
+# 20 um held 3.4 GB. It also reports false markers at the edges of its tiles, so only the markers
+# that it does not find in the same windows of the ECO's source database count, written to a
+# report of their own.
+proc check_markers {database windows report} {
+    set failed [catch {exec env ECO_CHECK_DB=$database ECO_CHECK_WINDOWS=$windows ECO_CHECK_REPORT=$report openroad -no_init -no_splash \
         -threads $::env(THREADS) -exit flow/eco_check.tcl > $report.log 2>@1} error]
     if {$failed || ![file exists $report]} {
         puts "FLOW-ERROR: check_drc on [file tail $database] stopped, see $report.log: $error"
@@ -425,12 +492,12 @@ proc check_markers {database report} {
     return $markers
 }
 
-proc new_markers {database report baseline new_report} {
+proc new_markers {source_db database windows new_report} {
     set before {}
-    foreach marker $baseline { dict set before [regsub {srcs:[^\n]*} $marker {}] 1 }
+    foreach marker [check_markers $source_db $windows $new_report.source] { dict set before [regsub {srcs:[^\n]*} $marker {}] 1 }
     set stream [open $new_report w]
     set count 0
-    foreach marker [check_markers $database $report] {
+    foreach marker [check_markers $database $windows $new_report.merged] {
         if {[dict exists $before [regsub {srcs:[^\n]*} $marker {}]]} continue
         puts $stream $marker
         incr count
@@ -453,7 +520,7 @@ global_route -start_incremental
 # extracted parasitics, and the pads stand side by side, so their wires count as nothing.
 if {$::env(BLOCK_CLOCK) ne ""} {
     source flow/clock_balance.tcl
-    set pad_prefix epad
+    set pad_prefix [dict get {eco epad eco2 e2pad} $::env(STAGE)]
     proc balance_begin {} {}
     proc balance_end {} {}
     set tolerance [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}]
@@ -478,7 +545,7 @@ foreach port [get_ports -filter "direction == input"] {
     set load [get_property $path endpoint]
     set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname [get_full_name $load]]]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $load -buffer_name eco_hold_$buffered -net_name eco_hold_net_$buffered \
+    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $load -buffer_name $::env(STAGE)_hold_$buffered -net_name $::env(STAGE)_hold_net_$buffered \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr buffered
 }
@@ -508,8 +575,8 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [port_is_plain $bterm $net]} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] eco_port_$port_buffers]
-    set port_net [odb::dbNet_create $block eco_port_net_$port_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $::env(STAGE)_port_$port_buffers]
+    set port_net [odb::dbNet_create $block $::env(STAGE)_port_net_$port_buffers]
     if {[$bterm getIoType] eq "INPUT"} {
         foreach iterm [$net getITerms] { $iterm connect $port_net }
     } else {
@@ -614,4 +681,4 @@ if {![design_is_routed]} {
     puts "FLOW-ERROR: the design has unrouted nets after the ECO"
     exit 1
 }
-save 10_eco
+save $stage_output
