@@ -492,9 +492,19 @@ proc check_markers {database windows report} {
     return $markers
 }
 
+# A marker that the router itself left on the source database counts even where check_drc finds
+# it there too, since it is real.
 proc new_markers {source_db database windows new_report} {
+    global build stage_source
+    set stream [open $build/reports/${stage_source}_drc.rpt]
+    set real {}
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $stream]] { dict set real [regsub {srcs:[^\n]*} $marker {}] 1 }
+    close $stream
     set before {}
-    foreach marker [check_markers $source_db $windows $new_report.source] { dict set before [regsub {srcs:[^\n]*} $marker {}] 1 }
+    foreach marker [check_markers $source_db $windows $new_report.source] {
+        set key [regsub {srcs:[^\n]*} $marker {}]
+        if {![dict exists $real $key]} { dict set before $key 1 }
+    }
     set stream [open $new_report w]
     set count 0
     foreach marker [check_markers $database $windows $new_report.merged] {
