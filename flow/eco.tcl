@@ -9,9 +9,19 @@ exec env SPEF_DB=$source_db SPEF_OUT=$spef openroad -no_init -no_splash -threads
 
 read_db $source_db
 set ::clock_tree_built 1
+
+# The SDC's port budgets count from the register nearest the mean clock arrival when the SDC is
+# read, so it is read after the parasitics. Read before them, it chose a register 15 ps early at
+# SS on route-11, where sign-off, on its own extraction, chose one 22 ps later: the flow then read
+# the input paths 20 to 30 ps better than sign-off did.
+rename read_sdc read_sdc_now
+proc read_sdc {args} { set ::deferred_sdc $args }
 read_timing
+rename read_sdc {}
+rename read_sdc_now read_sdc
 read_spef -corner SS $spef
 read_spef -corner FF $spef
+read_sdc {*}$::deferred_sdc
 puts "eco: before repair, on extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
@@ -544,6 +554,93 @@ if {$::env(BLOCK_CLOCK) ne ""} {
     report_tns
 }
 
+# Next stronger cell of the same function and threshold
+proc stronger_cell {cell} {
+    if {![regexp {^([A-Z0-9]+)x} [get_name $cell] -> family]} { return "" }
+    set outputs [get_lib_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} { return "" }
+    set pins [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]]
+    set resistance [get_property $outputs drive_resistance]
+    set best ""
+    foreach other [get_lib_cells -quiet [get_name [get_property $cell library]]/${family}x*] {
+        if {[get_property $other dont_use] || [lsort [lmap pin [get_lib_pins -of_objects $other] { get_name $pin }]] ne $pins} continue
+        set other_resistance [get_property [get_lib_pins -of_objects $other -filter "direction == output"] drive_resistance]
+        if {$other_resistance < $resistance && ($best eq "" || $other_resistance > $best_resistance)} {
+            set best $other
+            set best_resistance $other_resistance
+        }
+    }
+
+    # A cell with one size only, such as O2A1O1Ixp5, takes its super-low threshold twin
+    if {$best eq "" && [regsub {_L$} [get_name $cell] _SL twin]} {
+        set best [lindex [get_lib_cells -quiet */$twin] 0]
+        if {$best ne "" && [get_property $best dont_use]} { set best "" }
+    }
+    return $best
+}
+
+# Port registers' clock skew, against their mean at SS. The leaf buffer of a register clocked later
+# than ECO_PORT_SKEW (ps) after that mean goes one drive strength up. On route-11 the last flop of
+# scan chain 2, which drives scan_out[2], came 57 ps after the mean through a BUFx8 leaf with a
+# 74 ps delay, over sign-off's limit of 5% of the period.
+# Registers at each signal port, through buffers, inverters and delay cells
+proc port_registers {} {
+    global block
+    set registers {}
+    foreach pin [sta::all_registers -clock_pins] { dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin }
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {scan_en rst_core_n}} continue
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$bterm getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                if {[dict exists $registers [$inst getName]]} {
+                    dict set found [$inst getName] [dict get $registers [$inst getName]]
+                } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] ne "SIGNAL"} continue
+                        if {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+sta::worst_slack_cmd max
+set arrivals {}
+dict for {name pin} [port_registers] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times clk_core SS]} { dict set arrivals $name [list $pin [expr {[dict get $times clk_core SS] * 1e12}]] }
+}
+if {[dict size $arrivals]} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / [dict size $arrivals]}]
+    puts [format "eco: %d port registers, mean clock arrival %.1f ps at SS" [dict size $arrivals] $mean]
+    set leaves {}
+    dict for {name entry} $arrivals {
+        lassign $entry pin arrival
+        if {$arrival - $mean <= $::env(ECO_PORT_SKEW)} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set leaf [get_cells -of_objects $driver]
+        set cell [get_lib_cells -of_objects $leaf]
+        puts [format "eco: %s clocked at %.1f ps, %.1f ps after the mean, by %s (%s)" $name $arrival [expr {$arrival - $mean}] [get_full_name $leaf] [get_name $cell]]
+        if {[dict exists $leaves [get_full_name $leaf]] || ![string match BUF* [get_name $cell]]} continue
+        set stronger [stronger_cell $cell]
+        if {$stronger eq ""} continue
+        replace_cell $leaf $stronger
+        dict set leaves [get_full_name $leaf] 1
+        puts "eco: [get_full_name $leaf] from [get_name $cell] to [get_name $stronger]"
+    }
+}
+
 # repair_timing puts no buffer on a port's own net, so an input that misses hold at its pin
 # register first gets one buffer beside that register, for the hold repair to build on.
 set buffered 0
@@ -616,31 +713,6 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX
 # The limit is that of the pin with the least slew slack, the library's default_max_transition.
 set slew_limit [sta::max_slew_check_limit]
 set slew_margin 15
-
-# Next stronger cell of the same function and threshold
-proc stronger_cell {cell} {
-    if {![regexp {^([A-Z0-9]+)x} [get_name $cell] -> family]} { return "" }
-    set outputs [get_lib_pins -of_objects $cell -filter "direction == output"]
-    if {[llength $outputs] != 1} { return "" }
-    set pins [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]]
-    set resistance [get_property $outputs drive_resistance]
-    set best ""
-    foreach other [get_lib_cells -quiet [get_name [get_property $cell library]]/${family}x*] {
-        if {[get_property $other dont_use] || [lsort [lmap pin [get_lib_pins -of_objects $other] { get_name $pin }]] ne $pins} continue
-        set other_resistance [get_property [get_lib_pins -of_objects $other -filter "direction == output"] drive_resistance]
-        if {$other_resistance < $resistance && ($best eq "" || $other_resistance > $best_resistance)} {
-            set best $other
-            set best_resistance $other_resistance
-        }
-    }
-
-    # A cell with one size only, such as O2A1O1Ixp5, takes its super-low threshold twin
-    if {$best eq "" && [regsub {_L$} [get_name $cell] _SL twin]} {
-        set best [lindex [get_lib_cells -quiet */$twin] 0]
-        if {$best ne "" && [get_property $best dont_use]} { set best "" }
-    }
-    return $best
-}
 
 # Worst pin of each net near the limit
 set near {}

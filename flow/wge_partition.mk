@@ -65,6 +65,9 @@ wge_partition.DROUTE_PASSES := 64
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_partition.ECO_SETUP_MARGIN := 10
 wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
+# Port registers clocked more than this (ps) after their mean at SS get a stronger leaf buffer,
+# against sign-off's port skew limit of 55.6 ps
+wge_partition.ECO_PORT_SKEW := 40
 # The ECO's router routes every net again from its global route (ECO_ROUTE all), as the detailed
 # routing stage did. With only the changed nets and those within 1 um and then 5 um of each
 # changed cell routed again on the whole database, a rebuild of route-5's flow on a new machine

@@ -116,6 +116,9 @@ wge_top.DROUTE_ITERATIONS := 20
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
 wge_top.ECO_SETUP_MARGIN := 10
 wge_top.PORT_BUFFER := BUFx4_ASAP7_75t_L
+# Port registers clocked more than this (ps) after their mean at SS get a stronger leaf buffer,
+# against sign-off's port skew limit of 55.6 ps
+wge_top.ECO_PORT_SKEW := 40
 # Only changed nets and the nets that the router names are routed again.
 wge_top.ECO_CLEAR_RING := 0
 # The ECO routes its changed nets alone, with every other net held (flow/eco_route.tcl). On the
