@@ -239,6 +239,7 @@ proc release_marked {report only} {
     set text [read $stream]
     close $stream
     set released {}
+    set clocks_kept {}
     foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
         set names [regexp -all -inline {net:(\S+)} $sources]
         set names [lmap {match name} $names { set name }]
@@ -246,11 +247,15 @@ proc release_marked {report only} {
         foreach name $names {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            if {[is_clock_net $net]} {
+                dict set clocks_kept $name 1
+                continue
+            }
             odb::dbWire_destroy [$net getWire]
             dict set released $name 1
         }
     }
-    puts "eco: [dict size $released] nets named by the markers of [file tail $report] lose their wires"
+    puts "eco: [dict size $released] nets named by the markers of [file tail $report] lose their wires; [dict size $clocks_kept] clock nets keep theirs"
     return [dict size $released]
 }
 
@@ -395,7 +400,7 @@ proc route_locally {} {
         exec python3 flow/eco_def.py take $prefix.held.def $prefix.routed.def $prefix.wires >@ stdout 2>@ stderr
 
         set routed {}
-        set boxes {}
+        set tiles {}
         set stream [open $prefix.wires]
         foreach line [split [read $stream] "\n"] {
             if {$line eq ""} continue
@@ -413,7 +418,7 @@ proc route_locally {} {
             }
             encode_wiring $net [lrange $tokens 1 end]
             dict set routed [$net getName] 1
-            lappend boxes [wiring_box [lrange $tokens 1 end]]
+            foreach square [wiring_tiles [lrange $tokens 1 end] 1000 20000] { dict set tiles $square 1 }
         }
         close $stream
         set stream [open $prefix.drc.rpt]
@@ -422,14 +427,17 @@ proc route_locally {} {
         puts "eco: round $round routed [dict size $routed] nets, and its router left $router_markers markers"
 
         write_db $prefix.merged.odb
-        set windows [merge_windows $boxes 1000]
+        set windows [lmap square [dict keys $tiles] {
+            lassign $square column row
+            list [expr {$column * 20000}] [expr {$row * 20000}] [expr {($column + 1) * 20000}] [expr {($row + 1) * 20000}]
+        }]
         set stream [open $prefix.windows w]
         foreach window $windows { puts $stream $window }
         close $stream
         set markers 0
         close [open $prefix.new.rpt w]
         if {[llength $windows]} { set markers [new_markers $source_db $prefix.merged.odb $prefix.windows $prefix.new.rpt] }
-        puts "eco: round $round leaves $markers markers in [llength $windows] windows around its nets that the ECO's source database did not have"
+        puts "eco: round $round leaves $markers markers in [llength $windows] squares of 20 um around its nets that the ECO's source database did not have"
         if {$round == $::env(ECO_ROUTE_ROUNDS) || !$markers} break
         global_route -start_incremental
         set released [release_marked $prefix.new.rpt $routed]
@@ -457,49 +465,32 @@ proc route_locally {} {
     file copy -force $prefix.new.rpt $build/reports/${stage_output}_drc.rpt
 }
 
-# Bounding box of a net's DEF wiring, in database units. A patch's RECT is relative to its point.
-proc wiring_box {tokens} {
-    set xs {}
-    set ys {}
-    foreach index [lsearch -all -exact $tokens "("] {
-        if {$index > 0 && [lindex $tokens [expr {$index - 1}]] eq "RECT"} continue
-        lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 2}]] x y
-        if {$x ne "*"} { lappend xs $x }
-        if {$y ne "*"} { lappend ys $y }
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-# Boxes grown by a margin and merged where they overlap
-proc merge_windows {boxes margin} {
-    set windows [lmap box $boxes {
-        lassign $box x1 y1 x2 y2
-        list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
-    }]
-    set merged 1
-    while {$merged} {
-        set merged 0
-        set result {}
-        foreach window $windows {
-            lassign $window x1 y1 x2 y2
-            set found -1
-            for {set index 0} {$index < [llength $result]} {incr index} {
-                lassign [lindex $result $index] a1 b1 a2 b2
-                if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
-                    set found $index
-                    break
-                }
-            }
-            if {$found < 0} {
-                lappend result $window
-                continue
-            }
-            lset result $found [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
-            set merged 1
+# Squares of a grid (database units) that a net's DEF wiring comes within the margin of. A patch's
+# RECT lies at its point, within the margin.
+proc wiring_tiles {tokens margin tile} {
+    set tiles {}
+    set last {}
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+        set token [lindex $tokens $index]
+        if {$token eq "NEW"} {
+            set last {}
+            continue
         }
-        set windows $result
+        if {$token ne "(" || ($index > 0 && [lindex $tokens [expr {$index - 1}]] eq "RECT")} continue
+        lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 2}]] x y
+        if {$x eq "*"} { set x [lindex $last 0] }
+        if {$y eq "*"} { set y [lindex $last 1] }
+        set from [expr {[llength $last] ? $last : [list $x $y]}]
+        set last [list $x $y]
+        set x1 [expr {(min($x, [lindex $from 0]) - $margin) / $tile}]
+        set x2 [expr {(max($x, [lindex $from 0]) + $margin) / $tile}]
+        set y1 [expr {(min($y, [lindex $from 1]) - $margin) / $tile}]
+        set y2 [expr {(max($y, [lindex $from 1]) + $margin) / $tile}]
+        for {set column $x1} {$column <= $x2} {incr column} {
+            for {set row $y1} {$row <= $y2} {incr row} { dict set tiles "$column $row" 1 }
+        }
     }
-    return $windows
+    return [dict keys $tiles]
 }
 
 # check_drc's markers on a database in the given windows, in a session of its own: on the whole
@@ -510,8 +501,12 @@ proc merge_windows {boxes margin} {
 proc check_markers {database windows report} {
     set failed [catch {exec env ECO_CHECK_DB=$database ECO_CHECK_WINDOWS=$windows ECO_CHECK_REPORT=$report openroad -no_init -no_splash \
         -threads $::env(THREADS) -exit flow/eco_check.tcl > $report.log 2>@1} error]
-    if {$failed || ![file exists $report]} {
-        puts "FLOW-ERROR: check_drc on [file tail $database] stopped, see $report.log: $error"
+    set stream [open $windows]
+    set count [llength [split [string trim [read $stream]] "\n"]]
+    close $stream
+    set finished [expr {!$failed && [file exists $report.log] && [string match "*eco_check: $count windows*" [exec cat $report.log]]}]
+    if {!$finished || ![file exists $report]} {
+        puts "FLOW-ERROR: check_drc on [file tail $database] did not finish its $count windows, see $report.log: $error"
         exit 1
     }
     set stream [open $report]

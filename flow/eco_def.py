@@ -261,7 +261,10 @@ def wiring_boxes(wiring):
 def near(arguments):
     """Regular nets with wiring within the margin of a marker, one name a line."""
     with open(arguments.markers) as stream:
-        found = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", stream.read())
+        text = stream.read()
+    found = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+    if len(found) != text.count("violation type:"):
+        sys.exit(f"eco_def: {text.count('violation type:')} markers in {arguments.markers}, {len(found)} boxes read")
     margin = round(arguments.margin * 1000)
     markers = []
     for *corners, layer in found:
@@ -271,9 +274,14 @@ def near(arguments):
         text = stream.read()
     nets_start, nets_end = sections(text)["NETS"]
     found = []
+    low_x = min(box[0] for layer, box in markers) if markers else 0
+    high_x = max(box[2] for layer, box in markers) if markers else -1
     for entry in entries(text[nets_start.end():nets_end.start()]):
         name, head, wiring = split_entry(entry)
-        for layer, (x1, y1, x2, y2) in wiring_boxes(wiring):
+        boxes = wiring_boxes(wiring)
+        if not boxes or max(box[2] for layer, box in boxes) < low_x or min(box[0] for layer, box in boxes) > high_x:
+            continue
+        for layer, (x1, y1, x2, y2) in boxes:
             if any(layer in (None, marker_layer) and x1 <= mx2 and mx1 <= x2 and y1 <= my2 and my1 <= y2
                    for marker_layer, (mx1, my1, mx2, my2) in markers):
                 found.append(name)
