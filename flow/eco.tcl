@@ -441,24 +441,6 @@ proc route_locally {} {
         if {$round == $::env(ECO_ROUTE_ROUNDS) || !$markers} break
         global_route -start_incremental
         set released [release_marked $prefix.new.rpt $routed]
-
-        # The held nets within 0.1 um of a new marker go too. With only the markers' own nets routed
-        # again, route-11's second ECO went from 12 new markers to 3 in six rounds, one of them
-        # against VDD, where the routed net took the same path in every round.
-        exec python3 flow/eco_def.py near $prefix.def $prefix.new.rpt 0.1 $prefix.near >@ stdout 2>@ stderr
-        set near 0
-        set stream [open $prefix.near]
-        set names [split [string trim [read $stream]] "\n"]
-        close $stream
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [is_clock_net $net]} continue
-            odb::dbWire_destroy [$net getWire]
-            incr near
-        }
-        puts "eco: $near held nets near the markers lose their wires"
-        incr released $near
         global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
         if {!$released} break
     }

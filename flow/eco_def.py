@@ -225,72 +225,6 @@ def take(arguments):
     print(f"eco_def: wiring of {count} nets taken")
 
 
-def wiring_boxes(wiring):
-    """Layer and box of each part of a net's regular wiring (segments, vias, patches), in DEF units.
-    A via's layer is None, for any layer."""
-    boxes = []
-    layer = None
-    last = None
-    index = 0
-    while index < len(wiring):
-        token = wiring[index]
-        if token in WIRING or token == "NEW":
-            layer = wiring[index + 1]
-            last = None
-            index += 2
-            continue
-        if token == "RECT" and last:
-            dx1, dy1, dx2, dy2 = (int(value) for value in wiring[index + 2:index + 6])
-            boxes.append((layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
-            index += 7
-            continue
-        if token == "(":
-            x, y = wiring[index + 1], wiring[index + 2]
-            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
-            if last:
-                boxes.append((layer, (min(last[0], point[0]), min(last[1], point[1]), max(last[0], point[0]), max(last[1], point[1]))))
-            last = point
-            index = wiring.index(")", index) + 1
-            continue
-        if last and re.match(r"^[A-Za-z]", token) and token not in ("MASK", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE"):
-            boxes.append((None, last + last))
-        index += 1
-    return boxes
-
-
-def near(arguments):
-    """Regular nets with wiring within the margin of a marker, one name a line."""
-    with open(arguments.markers) as stream:
-        text = stream.read()
-    found = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
-    if len(found) != text.count("violation type:"):
-        sys.exit(f"eco_def: {text.count('violation type:')} markers in {arguments.markers}, {len(found)} boxes read")
-    margin = round(arguments.margin * 1000)
-    markers = []
-    for *corners, layer in found:
-        x1, y1, x2, y2 = (round(float(value) * 1000) for value in corners)
-        markers.append((layer, (x1 - margin, y1 - margin, x2 + margin, y2 + margin)))
-    with open(arguments.def_in) as stream:
-        text = stream.read()
-    nets_start, nets_end = sections(text)["NETS"]
-    found = []
-    low_x = min(box[0] for layer, box in markers) if markers else 0
-    high_x = max(box[2] for layer, box in markers) if markers else -1
-    for entry in entries(text[nets_start.end():nets_end.start()]):
-        name, head, wiring = split_entry(entry)
-        boxes = wiring_boxes(wiring)
-        if not boxes or max(box[2] for layer, box in boxes) < low_x or min(box[0] for layer, box in boxes) > high_x:
-            continue
-        for layer, (x1, y1, x2, y2) in boxes:
-            if any(layer in (None, marker_layer) and x1 <= mx2 and mx1 <= x2 and y1 <= my2 and my1 <= y2
-                   for marker_layer, (mx1, my1, mx2, my2) in markers):
-                found.append(name)
-                break
-    with open(arguments.names_out, "w") as stream:
-        stream.writelines(f"{name}\n" for name in found)
-    print(f"eco_def: {len(found)} nets within {arguments.margin} um of {len(markers)} markers")
-
-
 parser = argparse.ArgumentParser(description=__doc__)
 steps = parser.add_subparsers(dest="step", required=True)
 step = steps.add_parser("hold")
@@ -305,11 +239,5 @@ step.add_argument("held_def")
 step.add_argument("def_in")
 step.add_argument("wires_out")
 step.set_defaults(run=take)
-step = steps.add_parser("near")
-step.add_argument("def_in")
-step.add_argument("markers")
-step.add_argument("margin", type=float)
-step.add_argument("names_out")
-step.set_defaults(run=near)
 arguments = parser.parse_args()
 arguments.run(arguments)
