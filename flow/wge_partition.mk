@@ -78,15 +78,8 @@ wge_partition.ECO_CLEAR_RING := 0
 wge_partition.ECO_ROUTE := all
 wge_partition.ECO_ROUTE_ROUNDS := 1
 wge_partition.DROUTE_ITERATIONS := 64
-# Routing every net again moves timing by some tens of picoseconds either way (route-10: +11.8 ps
-# after repair, -19.2 ps at sign-off). A second ECO on the first's extraction routes only its own
-# changes, with every other net held.
-wge_partition.eco2.ECO_ROUTE := local
-wge_partition.eco2.ECO_ROUTE_ROUNDS := 6
-wge_partition.eco2.DROUTE_ITERATIONS := 20
-
 # Final database: filler after routing; physical cells stay out of the netlist
-wge_partition.FINAL_SOURCE := 10_eco2
+wge_partition.FINAL_SOURCE := 10_eco
 
 # The top starts on the views of the routed database
 wge_partition.PLAN_SOURCE := 9_droute
