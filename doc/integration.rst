@@ -14,8 +14,10 @@ fast corners, netlist, SPEF and the SDC of each mode) are built under
 from the level's routed and filled database (``11_final.odb``): the SPEF by OpenRCX, each
 Liberty corner in a session of its own from that SPEF and an SDC without input drivers, and
 the abstract LEF with the partition's reserved M6 tracks and its pin openings left free. The
-partition's views exist (run route-1); the top's do not yet, because its clock tree has not
-converged. Figures that rest on the SRAM models are estimates, because those models have
+partition's abstract depends only on its floorplan and grid, and is written from its detailed
+routing database, as are the timing views in ``build/flow/wge_partition/plan`` on which the top
+is placed and routed before its ECO. The top's ECO, final database and views read the final
+views of the partition. Figures that rest on the SRAM models are estimates, because those models have
 typical timing only.
 
 Clocks and resets

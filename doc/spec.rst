@@ -736,30 +736,51 @@ the track grid it gave 1.72% and 1.74%.
 Timing ECO
 ~~~~~~~~~~
 
-Each level ends with an ECO on its routed database, timed on its own extraction. The top first
-balances its clock again. Both then buffer ports that meet logic and inputs that miss hold at
-their registers, repair setup and hold, and upsize the drivers of pins within 15 ps of the slew
-limit. The new and resized cells are legalized with every other cell locked, and the nets that
-they touch lose their wires.
+Each level ends with an ECO on its routed database, timed on its own extraction. The SDC is read
+after the parasitics, because its port budgets count from the register nearest the mean clock
+arrival at the time it is read, and sign-off picks that register on its own extraction. The
+flow's SDC bounds scan inputs by the shift cycle, but sign-off's functional mode times a scan
+flop's SI at the core cycle, so the ECO drops that bound. The top
+first balances its clock again. The leaf buffer of a port register clocked more than 40 ps after
+the port registers' mean at SS goes one size up, against the port skew limit of 5% of the period.
+Both levels then buffer ports that meet logic and inputs that miss hold at their registers,
+repair setup and hold, and upsize the drivers of pins within 15 ps of the slew limit. Nets that
+the repair makes or changes lose their extracted parasitics and are estimated from placement,
+since counted as no wire they let the repair read 30 ps better than the routed result. The new
+and resized cells are legalized with every other cell locked, and the nets that they touch lose
+their wires.
 
-The partition then takes every other signal net's wires off too and keeps its global route, so
-that the ECO's detailed routing works as the detailed routing stage does. Routing only the
-changed nets on the whole database made the router start again from every net without clearing
-what it found: on the top that took 4.6 CPU hours and left 18,718 markers, and on the partition,
-rebuilt on a new machine, it left 1,088.
+The partition's first ECO then takes every other signal net's wires off too, but for the clock
+nets, and keeps its global route, so that its detailed routing works as the detailed routing
+stage does. Routing only the changed nets on the whole database made the router start again from
+every net without clearing what it found: on the top that took 4.6 CPU hours and left 18,718
+markers, and on the partition, rebuilt on a new machine, it left 1,088. Routing every net again
+moves the timing of every path by some picoseconds: on route-12 the repair ended at +10.2 ps and
+the rerouted database read +6.6 ps. A second ECO (stage eco2), repairing again and routing only
+its own changes as below, did not converge on the partition, so the partition's final database
+comes from its first ECO.
 
-The top's detailed routing takes hours, so the top routes its changed nets alone, in a session
-of their own on a DEF of the patched database in which every other signal net has become a special
-net with its wires as special wires. The router goes round them and leaves them as they are, and
-the routed nets' DEF wiring is then encoded back on the database. That router does not weigh
-every rule against special wires (a corner spacing against a held net slipped through on a
-test), so each round ends with check_drc, in a session of its own since it needs about 38 GB on
-the partition. check_drc also reports markers that the router does not: on the partition's
-detailed routing, which the router ended with none, it finds 698, every one on an edge of its
-3.99 um tiles. So only markers that it does not find on the detailed routing stage's database
-count. The nets of each new marker that touches a net just routed, on both sides, go
-into the next round, up to three. The first round also takes the nets of the markers that the
-top's detailed routing left.
+The top's detailed routing takes hours, so the top routes its changed nets alone too. They are
+routed in a session of their own on a DEF of the patched database in which every other signal
+net has become a special net with its wires as special wires. The router goes round them and
+leaves them as they are, and the routed nets' DEF wiring is then encoded back on the database.
+That router does not weigh a corner spacing against a special wire, so each round ends with
+check_drc, in a session of its own, on the 20 um squares that the routed wiring comes within
+1 um of. On the whole partition check_drc needs about 38 GB, and a 20 um square 3.4 GB. check_drc
+also reports markers that the router does not: on the partition's detailed routing, which the
+router ended with none, it finds 698, every one on an edge of its 3.99 um tiles. So the same
+squares are checked on the ECO's source database, and a marker counts only if it is not found
+there or if the source's own router left it. The nets of each new marker that touches a net just
+routed, on both sides, go into the next round, up to three. Clock nets keep their wires
+throughout. The top's first
+round also takes the nets of the markers that its detailed routing left.
+
+The top is placed, clock-balanced and routed on timing views of the partition's detailed routing
+database (``build/flow/wge_partition/plan``), written as the final views are, so that the
+partition's ECOs run beside the top's routing. The top's ECO, its final database and its
+sign-off read the final views, and the ECO's clock balance takes up the difference in the
+partition's insertion delay. The abstract LEF depends only on the floorplan and the grid, and is
+the same from either database.
 
 Sizes
 -----

@@ -339,3 +339,36 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - 196,112 um2 at global routing, 73% of the core with the partitions
      - route-10.rst
+   * - route-11
+     - partition
+     - d1cc384: first ECO with changed nets estimated and clock wires held, second ECO routed locally
+     - views; ``signoff --only slack,electrical,clocks``: setup on one scan input and one port register's skew miss
+     - +6.8 (first ECO, rerouted, flow's extraction); +10.2 after the second ECO's repair; -16.7 (sign-off)
+     - -28.7 (sign-off, 4 endpoints)
+     - +7.3 (flow's extraction, after the first ECO)
+     - 0
+     - 3 new markers after the second ECO's six local rounds
+     - n/a
+     - route-11.rst
+   * - route-12
+     - partition
+     - 4dbe25e: SDC read after the SPEF, late port register's leaf upsized; final database from the first ECO
+     - whole sign-off run in a scratch build: only setup on one scan input misses
+     - +6.6 (flow's extraction, after the first ECO); -16.7 (sign-off)
+     - -16.7 (sign-off, 1 endpoint)
+     - +5.3 (flow's extraction)
+     - 0
+     - 0 (router and sign-off routing); the second ECO's local rounds left 32 and 31 new markers and were stopped
+     - n/a
+     - route-11.rst
+   * - top-m
+     - top
+     - 36089b6: placed, balanced and routed on the partition's routed-database views
+     - detailed routing
+     - -17.9 (global route, after repair)
+     - -146.3
+     - +3.1
+     - 0
+     - n/a
+     - n/a
+     - route-11.rst

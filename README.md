@@ -19,24 +19,25 @@ centre, the write-back's slot registers towards the east end.
 **Status: neither level is signed off.** The RTL was frozen at a3bba6e and changed three times
 since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses named in
 runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. The partition passed its whole `signoff
-run` at 91e0c6e (run route-5, SIGNOFF PASS, setup +5.8 ps, hold +4.8 ps), but that database
-was on a machine that has since been replaced. Rebuilt from the committed files on a new machine
-(run route-10, runs/route-10.rst), the partition's ECO left 1,088 router markers, so its ECO now
-routes every net again from its global route (30f9ea6). That routes clean, and the whole sign-off
-run then fails on three items only: setup -19.2 ps at SS on 9 of 16,716 endpoints, 2 pins 10.7 ps
-over the slew limit, and the clock skew at one of 479 port registers (56.6 ps against 55.6 ps).
-The ECO's repair had timed the wires before they were routed again (+11.8 ps). These misses stand
-in `signoff/pending`.
+run` at 91e0c6e (run route-5), on a machine that has since been replaced. Rebuilt on the new machine (route-10),
+its ECO failed on setup, slew and one port register's skew. The ECO now estimates the nets that it
+changes, holds the clock wires when it routes every other net again, reads the SDC after the
+parasitics and upsizes the leaf buffer of a late port register (runs/route-11.rst). On run
+route-12's first ECO, a whole sign-off run in a scratch build passed everything but setup on one
+scan input (-16.7 ps at SS, scan_in[3] to u_ports.sum_row[1]_reg/SI), which the flow had bounded
+by the shift cycle; 88e2009 times scan inputs at the core cycle in the ECO, and that run is not
+yet finished. The miss stands in `signoff/pending`.
 
 The top's last whole sign-off run (top-j-eco, bc8d376, runs/route-8.rst) gave SIGNOFF FAIL with
 20 checks passed; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing, lvs, drc
 and ir miss, and every miss stands in `signoff/pending` with its figure. gatesim has passed since
-on the same netlists, 20 of 20 runs. The top was built again on the new machine from synthesis
-with the power grid of 6563aba and the clock leaves split at global routing (run top-l): global
-routing ended at -10.3 ps setup and +9.2 ps hold with no overflow, and its detailed routing (about
-3 h 40 min at eight threads) was stopped for memory beside the partition's ECO. Its ECO is to
-route the changed nets alone, with every other net held as special wires (787992b, e78edbd),
-which has run on the partition through its first round but not yet to its end on a level.
+on the same netlists, 20 of 20 runs. The top is now placed, balanced and routed on timing views of
+the partition's detailed routing database, so that the partition's ECO runs beside it, and its ECO
+reads the final views (36089b6). Built so from placement (run top-m), it reached global routing at
+-17.9 ps setup and +3.1 ps hold with no overflow, and its detailed routing was running when this
+was written. Its ECO routes the changed nets alone, with every other net held as special wires;
+that mode has run on the partition (route-11, route-12), where its rounds did not converge, but
+not yet on the top.
 
 ## Targets and results
 
@@ -44,8 +45,8 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run, route-5), -19.2 ps rebuilt on a new machine (route-10); top -217.2 ps (whole sign-off run after the ECO), -81.0 ps across the partitions' boundaries in flat timing | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-10.rst, route-10 (30f9ea6); runs/route-8.rst, top top-j-eco (bc8d376) |
-| hold at SS and FF | met | partition +4.8 ps (whole sign-off run, route-5), +7.4 ps at FF (route-10); top -62.3 ps at FF (whole sign-off run after the ECO), -9.1 ps across the boundaries in flat timing | runs/route-5.rst, route-5; runs/route-10.rst, route-10; runs/route-8.rst, top-j-eco |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +5.8 ps (whole sign-off run, route-5), -19.2 ps rebuilt on a new machine (route-10), -16.7 ps on one scan input (route-12's first ECO, whole sign-off run in a scratch build); top -217.2 ps (whole sign-off run after the ECO), -81.0 ps across the partitions' boundaries in flat timing | runs/route-5.rst, partition route-5 (91e0c6e); runs/route-10.rst, route-10 (30f9ea6); runs/route-11.rst, route-12 (4dbe25e); runs/route-8.rst, top top-j-eco (bc8d376) |
+| hold at SS and FF | met | partition +4.8 ps (whole sign-off run, route-5), +7.4 ps at FF (route-10), +5.2 ps (route-12); top -62.3 ps at FF (whole sign-off run after the ECO), -9.1 ps across the boundaries in flat timing | runs/route-5.rst, route-5; runs/route-10.rst, route-10; runs/route-11.rst, route-12; runs/route-8.rst, top-j-eco |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-j-eco) | bench workload; `scripts/netlist_throughput.sh` on top-j-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,649 cells routed | route-5 |
@@ -94,7 +95,7 @@ Debian's `rumur`.
 | `make signoff` | both levels to GDS and views, `signoff run` at each level, and the project's own checks (`scripts/signoff.sh`) |
 | `make wge_partition-views` | the partition from RTL to GDS and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make wge_top-views` | the same for the top, which reads the partition's views |
-| `make LEVEL-STAGE` | one stage and those before it: synth, floorplan, pdn, taps, scan, place, cts, groute, droute, eco, final |
+| `make LEVEL-STAGE` | one stage and those before it: synth, floorplan, pdn, taps, scan, place, cts, groute, droute, eco, eco2 (a second ECO, unused by both levels now), final |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets of a level's database (`CHECK_STAGE=11_final` for the routed one) |
 | `python3 scripts/scan_shift.py LEVEL` | a pattern through every scan chain of the level's netlist, in Verilator |
 | `bash tests/fourstate/run.sh` | four-state Icarus run of the top through reset (`--elaborated` on Yosys's elaboration) |
