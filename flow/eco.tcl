@@ -27,7 +27,7 @@ read_sdc {*}$::deferred_sdc
 # them at the core cycle, since a scan flop's setup check at SI does not depend on scan_en. On
 # route-12 scan_in[3] reached u_ports.sum_row[1]_reg/SI through two hold buffers 16.7 ps late at
 # sign-off, a path that the ECO had timed against 10 ns.
-reset_path -from [get_ports -quiet scan_in*]
+unset_path_exceptions -from [get_ports -quiet scan_in*]
 puts "eco: before repair, on extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
