@@ -361,14 +361,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 0 (router and sign-off routing); the second ECO's local rounds left 32 and 31 new markers and were stopped
      - n/a
      - route-11.rst
+   * - route-13
+     - partition
+     - 6f2bc83: scan inputs timed at the core cycle in the ECO; final database from the first ECO
+     - GDS, views and a whole sign-off run: SIGNOFF PASS
+     - +10.2 after the ECO's repair; +6.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 (router and sign-off routing); drc passes
+     - 6,950 (sign-off)
+     - route-11.rst
    * - top-m
      - top
      - 36089b6: placed, balanced and routed on the partition's routed-database views
-     - detailed routing
-     - -17.9 (global route, after repair)
-     - -146.3
-     - +3.1
+     - detailed routing (six passes); ECO running
+     - -17.9 (global route, after repair); -128.9 on extraction; +10.3 after the ECO's repair, unrouted
+     - -146.3 (global route)
+     - +3.1 (global route); +10.0 after the ECO's repair, unrouted
      - 0
-     - n/a
+     - 1,350 router markers after detailed routing
      - n/a
      - route-11.rst

@@ -162,10 +162,37 @@ held no synthesized netlist (1_synth.v was not copied into it), and record then 
 synthesized cell count; these are faults of the scratch build, not findings, and were not run
 again there. Picture of that database: ``pictures/wge_partition-route-12.png``.
 
+Partition, run route-13: signed off
+-----------------------------------
+
+``make wge_partition-views`` at 6f2bc83 from route-10's detailed routing database (the first
+run at 88e2009 stopped at once: OpenROAD's STA has no reset_path). With scan inputs timed at the
+core cycle the first ECO read TNS -83.2 ps before repair (worst -26.2 ps, as before), and the
+repair ended at +10.2 ps setup and +10.0 ps hold (193 cells changed). The router went 22,330,
+2,642, 1,795, 59, 5, 4, 4 and 0 markers. ``signoff run signoff/wge_partition.toml --record -j 8``
+(24 minutes), with the partition's last pending row removed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PASS wge_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    figures: ... cell_area_um2=6950 wire_length_um=3.5618e+05 power_mw=46.668 period_ns=1.111
+             setup_slack_ns=0.00656 hold_slack_ns=0.005248 ...
+
+A run just before it, with the setup row still pending, had every check pass but that row and
+the recorded figures. Our own checks on the final database: floorplan check at 11_final PASS
+(7,942 scan flops on 4 chains), scan shift PASS (4 chains, 97 s), cell audit PASS (57,702 cells,
+SLVT 0.3%). Clock report at SS: registers 294.0 ps mean, 85.1 ps skew; port registers 296.3 ps
+mean, at most 52.8 ps after the register mean; SRAM clock pins 37.5 ps after it on average.
+Picture: ``pictures/wge_partition-route-13.png``.
+
 Not run
 -------
 
-The top's detailed routing (top-m) was still running when this was written, and nothing of the
-top after global routing has been judged. The second ECO's local routing has not been taken
+The top's ECO on top-m was running when this was written (see the runs table for its figures as
+far as they go). Its detailed routing ended after six passes with 1,350 router markers (602 shorts,
+311 end-of-line keep-out, 300 metal spacing), 794 of them at x 600 to 700 um (the write-back) and
+313 at x 400 to 450 um. The second ECO's local routing has not been taken
 further: the router in its own session does not weigh corner spacing against held special wires,
 which is where almost every new marker lies, and routing more nets per round made that worse.
