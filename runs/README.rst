@@ -375,11 +375,33 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-m
      - top
      - 36089b6: placed, balanced and routed on the partition's routed-database views
-     - detailed routing (six passes); ECO running
+     - detailed routing (six passes); its ECO in run top-m-eco
      - -17.9 (global route, after repair); -128.9 on extraction; +10.3 after the ECO's repair, unrouted
      - -146.3 (global route)
      - +3.1 (global route); +10.0 after the ECO's repair, unrouted
      - 0
-     - 1,350 router markers after detailed routing
+     - 1,350 router markers after detailed routing, 1,346 of them on or beside the M7 strap pairs
      - n/a
-     - route-11.rst
+     - route-11.rst, route-14.rst
+   * - top-m-eco
+     - top
+     - top-m's detailed routing; ECO, final stage and views at 57f2677 in a scratch build, one local routing round (ECO_ROUTE_ROUNDS=1 on the command line)
+     - ECO, GDS, views and a whole sign-off run
+     - -58.2 (sign-off, func SS, 28 endpoints); -106.9 in flat timing
+     - -305.6 (sign-off)
+     - -8.1 (sign-off, SS); -15.6 in flat timing
+     - 0
+     - 759 router markers after the ECO's round; lvs 94 shorts
+     - 57,990 cells (audit)
+     - route-14.rst
+   * - top-n
+     - top
+     - 2713c59 from the power grid stage (rail via stacks two cuts wide, scan inputs at the core cycle)
+     - detailed routing, stopped for memory in its fourth iteration
+     - -30.4 (global route, after repair)
+     - -42.8 (global route)
+     - +9.1 (global route)
+     - 0
+     - 27,469, 6,192 and 4,303 markers after iterations 0 to 2 (top-m 38,751, 11,100 and 10,048)
+     - n/a
+     - route-14.rst

@@ -12,9 +12,9 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 
 The signed-off partition (run route-13, flow of commit 6f2bc83, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-top-j-eco.png` shows the top of run top-j-eco after its ECO (bc8d376):
-eight partitions around the 81 um spine, the ingest at the west end, the crossbar at the
-centre, the write-back's slot registers towards the east end.
+`runs/pictures/wge_top-top-m-eco.png` shows the top of run top-m-eco after its ECO: eight
+partitions around the 81 um spine, the ingest at the west end, the crossbar at the centre, the
+write-back's slot registers towards the east end.
 
 **Status: the partition is signed off; the top is not.** `signoff run signoff/wge_partition.toml
 --record` gave SIGNOFF PASS (27 checks passed) on run route-13, built by `make
@@ -26,16 +26,22 @@ pass, and route-13 the ECO was changed to estimate the nets that it changes, to 
 wires when it routes every other net again, to read the SDC after the parasitics, to upsize the
 leaf buffer of a late port register and to time scan inputs at the core cycle, as sign-off does.
 
-The top's last whole sign-off run (top-j-eco, bc8d376, runs/route-8.rst) gave SIGNOFF FAIL with
-20 checks passed; slack (-217.2 ps setup, -62.3 ps hold), clocks, electrical, routing, lvs, drc
-and ir miss, and every miss stands in `signoff/pending` with its figure. gatesim has passed since
-on the same netlists, 20 of 20 runs. The top is now placed, balanced and routed on timing views of
-the partition's detailed routing database, so that the partition's ECO runs beside it, and its ECO
-reads the final views (36089b6). Built so from placement (run top-m), it reached global routing at
--17.9 ps setup and +3.1 ps hold with no overflow, its detailed routing left 1,350 router markers
-after six passes, and its ECO was running when this was written. Its ECO routes the changed nets alone, with every other net held as special wires;
-that mode has run on the partition (route-11, route-12), where its rounds did not converge, but
-not yet on the top.
+The top's last whole sign-off run is top-m-eco (runs/route-14.rst): top-m, placed and routed on
+the partition's routed views at 36089b6, taken through its ECO (one local routing round), final
+database and views at 57f2677 in a scratch build, and `signoff run signoff/wge_top.toml
+--record` on it. Setup misses by 58.2 ps (28 endpoints, in the write-back) and hold by 8.1 ps at
+SS; slew misses at 61 pins; lvs finds 94 shorts; IR drop (1.15% on VDD, 0.68% on VSS at the
+bumps), capacitance and output budgets now pass. Its drc and routing checks had not finished
+when this was written, and their rows in `signoff/pending` keep top-j-eco's figures; every other
+miss stands there with top-m-eco's.
+
+Top-m's detailed routing had left 1,350 markers, and 1,346 of them lay on or within 1.5 um of
+the M7 strap pairs, whose rail via stacks were as wide as the straps and fenced off M3 and M5.
+2713c59 makes those stacks two cuts wide and times scan inputs at the core cycle in the top's
+flow. Built so from its power grid stage (run top-n), the top reached global routing at
+-30.4 ps setup (TNS -42.8 ps) and +9.1 ps hold with no overflow, and each detailed-routing
+iteration left 29 to 57% fewer markers than top-m's, until the router was stopped for memory in
+its fourth iteration. Its detailed routing, ECO and sign-off are the next runs.
 
 ## Targets and results
 
@@ -43,19 +49,19 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.6 ps (whole sign-off run, route-13; earlier +5.8 ps at route-5, -19.2 ps at route-10); top -217.2 ps (whole sign-off run after the ECO), -81.0 ps across the partitions' boundaries in flat timing | runs/route-11.rst, partition route-13 (6f2bc83); runs/route-8.rst, top top-j-eco (bc8d376) |
-| hold at SS and FF | met | partition +5.2 ps (whole sign-off run, route-13); top -62.3 ps at FF (whole sign-off run after the ECO), -9.1 ps across the boundaries in flat timing | runs/route-11.rst, route-13; runs/route-8.rst, top-j-eco |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-j-eco) | bench workload; `scripts/netlist_throughput.sh` on top-j-eco's final netlist |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.6 ps (whole sign-off run, route-13; earlier +5.8 ps at route-5, -19.2 ps at route-10); top -58.2 ps (whole sign-off run after the ECO), -106.9 ps across the partitions' boundaries in flat timing | runs/route-11.rst, partition route-13 (6f2bc83); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677) |
+| hold at SS and FF | met | partition +5.2 ps (whole sign-off run, route-13); top -8.1 ps at SS (whole sign-off run after the ECO), -15.6 ps across the boundaries in flat timing | runs/route-11.rst, route-13; runs/route-14.rst, top-m-eco |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,702 cells routed | route-13 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
 | channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-13) or the top's final database (top-j-eco) | `scripts/audit_cells.py`, route-13 and top-j-eco |
-| SLVT share | at most 35% | partition 0.3% routed (route-13), top 2.6% after the ECO (top-j-eco) | `scripts/audit_cells.py`, route-13 and top-j-eco |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 5.0% on VDD and 5.3% on VSS (top-j-eco, old grid fed over every M9 strap); the committed grid, not yet routed, fed at the bumps that sign-off now models, 1.30% and 1.02% in our own analysis | signoff, route-13; runs/route-8.rst, top-j-eco; runs/route-9.rst |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-13) or the top's final database (top-m-eco) | `scripts/audit_cells.py`, route-13 and top-m-eco |
+| SLVT share | at most 35% | partition 0.3% routed (route-13), top 3.4% after the ECO (top-m-eco) | `scripts/audit_cells.py`, route-13 and top-m-eco |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 1.15% on VDD and 0.68% on VSS at the bumps (whole sign-off run on top-m-eco, grid of 6563aba) | signoff, route-13; runs/route-14.rst, top-m-eco |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 294.0 ps at SS, skew 85.1 ps, port registers at most 52.8 ps after the mean | `scripts/clock_report.sh`, route-13 |
-| top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 953.9 ps at SS with 187.6 ps of skew (24.0 ps at the 514 port registers), the partitions' registers about 951 ps (pins at 690.2 to 695.2 ps plus the view's 258.4 ps) | `scripts/clock_report.sh`, runs/route-8.rst, top-j-eco |
+| top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 1,012.4 ps at SS with 67.9 ps of skew (the 514 port registers at most 1.1 ps after that mean), the partitions' registers about 995 to 1,006 ps (pins at 739.1 to 750.2 ps plus the view's 255.6 ps) | `scripts/clock_report.sh`, runs/route-14.rst, top-m-eco |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; of the two survivors, the load sender's is killed by a unit bench outside sign-off's count and the lane gate's is proved equivalent where its outputs are read (runs/route-10.rst) | `signoff run --only mutants` on b0c33ec's bench; `make unit` |
 
