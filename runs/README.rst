@@ -386,12 +386,12 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-m-eco
      - top
      - top-m's detailed routing; ECO, final stage and views at 57f2677 in a scratch build, one local routing round (ECO_ROUTE_ROUNDS=1 on the command line)
-     - ECO, GDS, views and a whole sign-off run
+     - ECO, GDS, views and a whole sign-off run: FAIL, 21 checks passed
      - -58.2 (sign-off, func SS, 28 endpoints); -106.9 in flat timing
      - -305.6 (sign-off)
      - -8.1 (sign-off, SS); -15.6 in flat timing
      - 0
-     - 759 router markers after the ECO's round; lvs 94 shorts
+     - 759 router markers after the ECO's round; sign-off: 1,757 routing markers, 452 shorts, lvs 94 shorts, drc 12 rules
      - 57,990 cells (audit)
      - route-14.rst
    * - top-n

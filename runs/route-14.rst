@@ -146,28 +146,47 @@ the commands of ``make signoff``:
        FF meets setup and hold (+2.3 ps)
 
 ``signoff run signoff/wge_top.toml -j 6 --record`` on top-m-eco, against route-13's partition
-report. The checks that had ended when this was written::
+report, took about 2 h 37 min with six jobs; the drc check ended last, at 9,374 s, and
+routing at 8,634 s::
 
-    PASS  lock, size, design, structure, equiv, bench, coverage, rtl, gatesim, placement,
-          mutants, grid, macros, crossings, power, parasitics, corners
-    OPEN  lvs          6 of 7 items passed, 2875 s
-            fail shorts: 94 shorts: VDD to VSS to _11767_ to _12889_, _16106_ to _22005_, ...
-    FAIL  electrical   11 of 14 items passed, 4271 s
-            fail pending/capacitance/*: nothing fails under the pending row ...: remove the row
-            fail slew/func/SS: 61 pins over; worst _55077_/A1 0.3688 ns (at most 0.32)
-    FAIL  slack        27 of 31 items passed, 4276 s
-            fail pending/output_setup/*: nothing fails under the pending row ...: remove the row
-            fail setup/func/SS: -0.058237 ns (at least 0), u_writeback.pick_read_reg/QN to
-                 u_writeback.g_output[0].u_output.q[159]_reg/D; 28 of 23059 endpoints miss
-            fail hold/func/SS: -0.008107 ns (at least 0), g_partition[5].u_partition/xo_sum_data[52]
-                 to u_sum_path.g_thief[5].g_entry[2].word[52]_reg/D; 23 of 23054 endpoints miss
-    FAIL  ir           2 of 3 items passed, 5445 s
-            fail pending/drop/*: nothing fails under the pending row wge_top:ir:drop/*: remove the row
+    SIGNOFF FAIL wge_top (not signed off): 21 passed; failed: ir, slack, clocks, electrical;
+    open: routing, drc, lvs, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on top-m-eco
+   * - slack
+     - setup -58.2 ps at func SS, u_writeback.pick_read_reg to g_output[0].u_output.q[159]_reg,
+       28 of 23,059 endpoints; hold -8.1 ps at SS in both modes, partition 5's xo_sum_data[52]
+       to u_sum_path.g_thief[5].g_entry[2].word[52]_reg, 23 endpoints; TT and FF pass; the
+       output_setup row had nothing under it
+   * - clocks
+     - clock slew 98.0 ps at TT against 60 ps at 39 register clock pins; port skew passes and
+       its row had nothing under it
+   * - electrical
+     - slew at SS 61 pins over 320 ps, worst _55077_/A1 at 368.8 ps; the capacitance row had
+       nothing under it
+   * - ir
+     - 1.15% on VDD and 0.68% on VSS; the row had nothing under it
+   * - lvs
+     - 94 shorts, one of them joining VDD and VSS
+   * - routing
+     - no open net; 452 shorts; 1,757 markers under 25 rules, 933 of them corner spacing on M2
+       to M4 and 531 shorts
+   * - drc
+     - 12 rules: corner-to-corner spacing on M2 (219) and M3 (656), and 22 of M4 to M6 spacing
+       and bends and V4 and V5 spacing
+   * - goals
+     - bench_tile_cycles 16,523 against the locked 10,000, the pending row
+   * - the other 21 checks
+     - pass, among them equiv, gatesim, mutants, coverage, crossings, grid and placement
 
 The drop at the bumps is 1.15% on VDD and 0.68% on VSS against the top's 1.5%, so the grid of
-6563aba meets it with the partitions' real power (387 mW in all); our own analysis had read 1.30%
-and 1.02%. The rows for capacitance, output budgets and IR drop were removed, and the other rows
-carry these figures. Setup and hold at TT and FF pass.
+6563aba meets it at sign-off's power of 387 mW in all; our own analysis had read 1.30% and 1.02%.
+The rows for capacitance, output budgets, IR drop and port skew were removed, and the other rows
+carry these figures. runs/signoff.csv holds the run's figures.
 
 The setup miss is the write-back's pick_read_reg to its output registers again, 58.2 ps short
 where the ECO's repair had read +10.3 ps with the changed nets estimated from placement. On the
@@ -176,7 +195,10 @@ _37964_, a NOR4xp25, at 232 ps). We have not compared each net's routed length w
 so how much of the 68.5 ps came from the local round's detours is not known. The hold miss is a
 partition output into the sum path at SS. The 94 shorts, one of them between VDD and VSS, lie in
 a database that the ECO left with 759 router markers of its round and whatever it could not mend
-of the source's 1,350; their places have not been matched to the markers yet.
+of the source's 1,350. Of the routing check's 933 corner spacings and 531 rule shorts, 836 and
+499 lie at x 300 to 450 um and 600 to 750 um, the two places where top-m's detailed routing had
+left its markers; corner spacing against held wires is the local mode's known weakness. The
+lvs shorts have not been matched to the markers one by one.
 
 Not run, and known faults
 -------------------------

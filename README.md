@@ -29,11 +29,13 @@ leaf buffer of a late port register and to time scan inputs at the core cycle, a
 The top's last whole sign-off run is top-m-eco (runs/route-14.rst): top-m, placed and routed on
 the partition's routed views at 36089b6, taken through its ECO (one local routing round), final
 database and views at 57f2677 in a scratch build, and `signoff run signoff/wge_top.toml
---record` on it. Setup misses by 58.2 ps (28 endpoints, in the write-back) and hold by 8.1 ps at
-SS; slew misses at 61 pins; lvs finds 94 shorts; IR drop (1.15% on VDD, 0.68% on VSS at the
-bumps), capacitance and output budgets now pass. Its drc and routing checks had not finished
-when this was written, and their rows in `signoff/pending` keep top-j-eco's figures; every other
-miss stands there with top-m-eco's.
+--record` on it: SIGNOFF FAIL, 21 checks passed. Setup misses by 58.2 ps (28 endpoints, in
+the write-back) and hold by 8.1 ps at SS; slew misses at 61 pins and clock slew at 39 register
+clock pins (98.0 ps at TT); lvs finds 94 shorts, the routing check 452 shorts and 1,757 markers
+(most of them corner spacing and shorts at x 300 to 450 um and 600 to 750 um, where top-m's
+detailed routing had left its markers), and drc 12 rules. IR drop
+(1.15% on VDD, 0.68% on VSS at the bumps), capacitance, port skew and output budgets now pass.
+Every miss stands in `signoff/pending` with top-m-eco's figure.
 
 Top-m's detailed routing had left 1,350 markers, and 1,346 of them lay on or within 1.5 um of
 the M7 strap pairs, whose rail via stacks were as wide as the straps and fenced off M3 and M5.
