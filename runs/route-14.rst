@@ -33,10 +33,11 @@ side by side, 1.16 um together, every 10.734 um), they sit on the pairs and nowh
      - 0
      - 4
 
-The rails joined M7 by via stacks as wide as the strap: each rail had a 0.5 x 0.03 um pad on M3,
-M4, M5 and M6 under each strap, every 0.27 um up the spine. With the VSS and VDD straps of a
-pair 0.096 um apart (6563aba, for the partitions' drop), the two stacks made one fence 1.16 um
-wide that no M3 or M5 wire could cross and that cells under it could reach only sideways on M2.
+The rails joined M7 by via stacks as wide as the strap: under each strap, every rail of its
+supply (one every 0.54 um up the spine) had a 0.5 x 0.03 um pad on M3, M4, M5 and M6. With the
+VSS and VDD straps of a pair 0.096 um apart (6563aba, for the partitions' drop), the two stacks
+blocked the M3 and M5 tracks of a column 1.16 um wide every 0.27 um, so no vertical wire on
+those layers could run in it, and the pins of the cells under it had to reach M3 outside it.
 Top-j, with the straps of a pair 5.4 um apart, had 257 markers after six passes; top-k, on the
 0.5 um pair of 0e623c3, 472; top-m 1,350.
 
