@@ -207,7 +207,7 @@ Not run, and known faults
 - Top-n's detailed routing did not finish (above), so its ECO, final database and sign-off run
   have not been made. Its global routing database is kept in the build folder.
 - Top-m-eco's ECO ran one local round instead of the three that ``flow/wge_top.mk`` sets, to bound
-  its time; the round's router ended at 759 markers after 20 iterations (2 h 3 min).
+  its time; the round's router ended at 759 markers after 21 iterations, 0 to 20 (2 h 3 min).
 - The count in 2713c59's message and in the comment in ``flow/pdn_top.tcl`` (1,331 markers within
   1.5 um of a pair) is wrong: the count is 1,346. The comment stays until the grid stage is next
   changed, since any edit of the script changes that stage's key and rebuilds the top from its
