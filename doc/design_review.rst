@@ -42,7 +42,7 @@ it. "Bench" runs are runs of the top-level testbench (``tb/wge_tb.sv``), selecte
      - Draining a tile only after its last merge makes the write-back tail about 520
        cycles, not 100.
      - medium
-     - A row drains as soon as its chunk-15 merge lands, four cycles a beat per partition.
+     - A row drains as soon as its chunk-15 merge lands, eight cycles a beat per partition.
      - Bench ``workload`` (tile_cycles on RTL, and on the top netlist at sign-off)
    * - R5
      - Core events counted in clk_apb are lost between handshakes.

@@ -26,9 +26,10 @@ Clocks and resets
 ``clk_core`` runs at 900 MHz and ``clk_apb`` at up to 100 MHz, with no phase relation
 between them. Both clocks must run while either reset is applied, for at least the lengths
 that the interface gives (32 clk_core cycles and 3 clk_apb cycles for rst_core_n, 4 clk_apb
-cycles for rst_apb_n). Both resets are synchronized inside, so they may be driven from any
-source. After a core reset the engine waits for its copy of CTRL before it takes an inbound
-beat, so a source should simply hold its first beat until in_ready rises.
+cycles for rst_apb_n). ``clk_apb`` must run whenever ``clk_core`` runs, because after a core
+reset in_ready waits for the copy of CTRL, which needs clk_apb. Both resets are synchronized
+inside, so they may be driven from any source. A source should simply hold its first beat
+until in_ready rises.
 
 Streams
 -------

@@ -165,15 +165,17 @@ Stream errors
    A beat with in_last where chunk 15 does not end, or the end of chunk 15 without in_last,
    sets the sticky STATUS.format_error bit. The engine keeps counting chunks by content, so
    one misplaced in_last does not shift later tiles. Other malformed input (positions past
-   31, a column of more than eight words) gives undefined results but never hangs the engine.
+   31, a column of more than eight words) gives undefined values in its tile, which still
+   has exactly 512 beats with out_last on the 512th, and the tiles after it are exact.
 
 Flow control
    The stream ingest sends one 64-bit word a cycle to the partitions, so in_ready is high
-   one cycle in four while gradient and activation beats load. The activation beats of a
-   chunk whose mask beat is all zero are dropped at one beat a cycle. Before the mask beat
-   of chunk ``c+2`` is accepted, every partition must have finished chunk ``c``, returned
-   sums included; in_ready stays low until then. Chunks are counted across tiles, so
-   chunk 0 of a tile is chunk c+2 for chunk 14 of the tile before.
+   one cycle in four while gradient and activation beats load, and one cycle more after a
+   chunk's chunk-end words. The activation beats of a chunk whose mask beat is all zero are
+   dropped at one beat a cycle. Before the mask beat of chunk ``c+2`` is accepted, every
+   partition must have finished chunk ``c``, returned sums included; in_ready stays low
+   until then. Chunks are counted across tiles, so chunk 0 of a tile is chunk c+2 for chunk
+   14 of the tile before.
 
 dW stream
 ---------
@@ -222,9 +224,9 @@ the core is in reset completes with apb_pslverr = 1 and apb_prdata = 0.
      - STATUS
      - RO core
      - 0
-     - [0] busy: a tile has started and not ended. [1] format_error (sticky, cleared by
-       core reset or by COUNTER_CLEAR). [2] ctrl_synced: the core's copy of CTRL equals
-       the register
+     - [0] busy: 1 from the acceptance of a tile's first beat until its 512th dW beat has
+       been taken. [1] format_error (sticky, cleared by core reset or by COUNTER_CLEAR).
+       [2] ctrl_synced: the core's copy of CTRL equals the register
    * - 0x00C
      - TILES
      - RO core
@@ -254,21 +256,26 @@ the core is in reset completes with apb_pslverr = 1 and apb_prdata = 0.
      - TILE_CYCLES
      - RO core
      - 0
-     - clk_core cycles from the first accepted beat of the last finished tile to its 512th dW beat
+     - clk_core cycles of the last finished tile, counted as below
    * - 0x024
      - COUNTER_CLEAR
      - WO
      - n/a
      - a write clears TILES, BEATS_IN, BEATS_OUT, STEALS, REFUSALS and format_error; reads give pslverr
 
-Counters are 32 bits and wrap. A write to CTRL is copied into clk_core by a request and
-acknowledge handshake and holds apb_pready low until the core has taken it. While the core
-is in reset a CTRL write completes at once, and the copy after the reset carries it.
-TILE_CYCLES counts from the clk_core cycle in which a tile's first beat is accepted to the
-cycle in which its 512th dW beat is taken. The copy is made
-again, with no APB access, after each core reset and after each register reset, so the core
-always runs with the value that a read of CTRL returns. Clearing steal_en stops new steal
-requests. A steal already granted finishes.
+Counters are 32 bits and wrap. TILE_CYCLES is the number of clk_core edges after the one
+that accepts the tile's first beat, up to and including the one that takes its 512th dW
+beat.
+
+A write to CTRL is copied into clk_core by a request and acknowledge handshake and holds
+apb_pready low until the core has taken it. While the core is in reset a CTRL write
+completes at once, and the copy after the reset carries it. The copy is made again, with no
+APB access, after each core reset and after each register reset, so the core always runs
+with the value that a read of CTRL returns. Clearing steal_en stops new steal requests. A
+steal already granted finishes.
+
+A COUNTER_CLEAR write holds apb_pready low until the clear has acted in clk_core. While the
+core is in reset it completes at once and does nothing else.
 
 Resets
 ------
@@ -289,13 +296,15 @@ partitions through two pipeline registers.
      - in_ready 0, out_valid 0, a read of a core register ends with pslverr
    * - rst_apb_n
      - 4 clk_apb cycles
-     - the APB registers (CTRL to its reset value) and any transfer in progress
+     - the APB registers (CTRL to its reset value) and any transfer in progress. A
+       COUNTER_CLEAR write cut short may or may not have cleared the counters
      - apb_pready 0, apb_pslverr 0
 
 Both resets enter synchronizers, so the ports take their reset values from about the
 fourth clk_core edge (in_ready, out_valid) or the third clk_apb edge (apb_pready) after the
-reset pin falls. The register side sees a core reset two or three clk_apb cycles late, so a
-read that ends right after rst_core_n rises may still complete normally.
+reset pin falls. The register side sees a core reset two or three clk_apb cycles late at
+both ends, so a read that ends right after rst_core_n falls may still complete normally, and
+reads of core registers end with pslverr until two or three clk_apb cycles after it rises.
 
 After rst_core_n rises, in_ready stays low until the copy of CTRL has arrived in clk_core
 (about 10 clk_apb cycles). The first beat after that is taken as the mask beat of chunk 0
@@ -326,7 +335,9 @@ between two partitions. Fields that go with a valid bit are don't-care while it 
    * - clk_core, rst_core_n
      - in
      - 1, 1
-     - clock and synchronous reset (the top's reset pipeline)
+     - clock and synchronous reset (the top's reset pipeline). rst_core_n must stay low for
+       at least 4 clk_core cycles: pin register 1, local reset register 1, clock gate latch 1,
+       first clearing edge 1. The top's pipeline passes on the 32-cycle minimum of its own pin
    * - scan_en, scan_in, scan_out
      - in, in, out
      - 1, 4, 4
@@ -346,11 +357,11 @@ between two partitions. Fields that go with a valid bit are don't-care while it 
    * - ld_addr
      - in
      - 8
-     - mask: quarter in [1:0]. gradient: ``{position[4:0], block[2:0]}``. activation: ``{row[2:0], word[2:0]}``
+     - mask: quarter in [1:0]. gradient: ``{position[4:0], block[2:0]}``. activation: ``{row[2:0], word[2:0]}``. chunk end: ignored
    * - ld_data
      - in
      - 64
-     - mask: masks of positions ``8q`` to ``8q+7``, a byte each. gradient: the gradient word. activation: the column word
+     - mask: masks of positions ``8q`` to ``8q+7``, a byte each. gradient: the gradient word. activation: the column word. chunk end: ignored
    * - sc_work
      - out
      - 9
@@ -448,7 +459,9 @@ Load words
    each row's column words only to the row's partition, then a chunk-end word to each
    partition once its own words are in. Every chunk has its four mask words and a chunk
    end, a chunk with an all-zero mask too. A partition starts a chunk only after its chunk
-   end. Mask and gradient words go to the buffer of ``ld_chunk % 2``.
+   end. Mask and gradient words go to the buffer of ``ld_chunk % 2``. Every gradient word
+   of chunk c reaches a partition before the first xi_col word of a stolen row of chunk c.
+   The partition does not wait for them.
 
 Credits
    After reset a partition holds 4 sum credits and 8 write-back credits. It sends an xo_sum
@@ -473,16 +486,19 @@ Steal exchange
    queued, that neither its decoder nor its skip unit has claimed, that is not lent in any
    chunk, whose earlier chunks are all merged or lent, and whose words of the tile before
    last have all been written back. It sends the row's column words on xo_col with
-   ``last`` on the final one. With no such row it answers none. V serves one column read
-   at a time, and a second request waits in its port register. A remote column read has
-   priority over V's own decoder at V's activation SRAM.
+   ``last`` on the final one. With no such row it answers none. V takes a request every
+   cycle and serves several lent columns at once. The first word of a new lend goes first,
+   then a none, then the other columns' words, lowest thief first, so the words and answers
+   for different thieves interleave on xo_col in no fixed order, and a thief's words can
+   have gaps. A remote column read has priority over V's own decoder at V's activation SRAM.
 4. The crossbar carries V's words to T's xi_col, with V's index in xi_col_victim. Without
-   contention (no other request waiting at the scheduler, and no other column read under
-   way at V) the first word reaches T at most 8 cycles after T's xo_req.
+   contention (no other request waiting at the scheduler) the first word reaches T at most 8
+   cycles after T's xo_req.
 5. T runs the stolen row against its own gradients of that chunk before any further own
-   row, and returns all eight block sums, 32 words, on xo_sum. The crossbar carries them
-   to V's xi_sum. V merges each block as its fourth quarter arrives, ahead of its own lanes,
-   and clears the lent mark after block 7.
+   row, and returns all eight block sums, 32 words, on xo_sum, blocks 0 to 7, each as
+   quarters 0 to 3 in order. The crossbar carries them to V's xi_sum. V merges each block
+   as its fourth quarter arrives, ahead of its own lanes, and clears the lent mark after
+   block 7.
 
 Where requests meet
 -------------------

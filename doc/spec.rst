@@ -270,8 +270,9 @@ waits behind work that waits for it. A merge whose word still has an earlier mer
 waits for that write.
 
 A row is final when its chunk-15 merge has landed, returned sums included. Row control then
-sends it on xo_wb, blocks 0 to 7, each as quarters 0 to 3, one word a cycle while it holds
-write-back credits, one row at a time in the order the rows became final.
+sends it on xo_wb, blocks 0 to 7, each block as quarters 0 to 3 on consecutive cycles, one
+block every eight cycles, while it holds write-back credits, one row at a time, the
+lowest-numbered final row first.
 
 Row control
 ~~~~~~~~~~~
@@ -301,8 +302,11 @@ The buffer rules that keep results correct are:
 * The activation buffer of chunk c is not reloaded until the partition has finished chunk
   c and no read of a lent row is pending.
 * A thief runs a stolen row of chunk c only once its loader holds every gradient word of
-  chunk c. The broadcast sends them before any column word of the chunk, so this can cost a
-  wait only at the very start of a chunk, when the trunk's later stages lag the victim.
+  chunk c. The load order ensures this with no wait. A victim lends a row of chunk c only
+  after its chunk end, and the load sender sends that chunk end at least nine load words
+  after the chunk's last gradient word (a column word for each of partition 0's eight rows,
+  then the chunk end). The trunk's taps differ by at most three cycles, so every partition
+  holds the gradients about ten cycles before a stolen word can reach it.
 * A chunk whose masks are all zero is finished as soon as its chunk end arrives. Its
   activation words never reach the partition, so the activation buffer still holds chunk
   c-2 and is not read.
@@ -449,9 +453,8 @@ the spine, about 400 um.
      - decode of word 0
 
 Word 0 is in T's port register at edge 7 and decoded at edge 8, which is the limit. The
-later words follow one a cycle. The bound holds without contention. A request that waits at
-the scheduler behind another one, or at V behind another thief's column read, is late by
-that wait. V serves one column read at a time and holds one further request.
+later words follow one a cycle unless V is serving other columns. The bound holds without
+contention. A request that waits at the scheduler behind another one is late by that wait.
 
 Throughput
 ----------

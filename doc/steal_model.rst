@@ -111,18 +111,17 @@ The model fixes the following points, which the specification should state.
 4. A victim lends row r of chunk c+1 only when row r of every earlier chunk is merged or lent.
    The stated rules allow lending it while row r of chunk c is still in the victim's own
    decoder or skip unit, and then a short return can merge before the long own pass.
-5. A victim runs one column read at a time. A second request waits in its port register.
-6. A thief holds a stolen row from the grant until its sums enter its port register, and may
+5. A thief holds a stolen row from the grant until its sums enter its port register, and may
    request again after that.
-7. The decoder takes a held stolen row whenever it is free, before any own row.
-8. A decoder whose next own row waits for a lent row or for tile t write-back stalls. It does not
+6. The decoder takes a held stolen row whenever it is free, before any own row.
+7. A decoder whose next own row waits for a lent row or for tile t write-back stalls. It does not
    skip to a later row.
-9. Requests, grants and refusals, and returned sums travel on three separate paths, each with
+8. Requests, grants and refusals, and returned sums travel on three separate paths, each with
    its own port registers. The centre stages are one per destination partition. A refusal from
    the scheduler travels the grant path.
-10. The gradients of a chunk reach every partition before any activation word of that chunk.
+9. The gradients of a chunk reach every partition before any activation word of that chunk.
 
-With decision 10 and the stream order, the rule that a partition's activation buffer waits for
+With decision 9 and the stream order, the rule that a partition's activation buffer waits for
 no pending column read is implied by the gradient barrier. We keep it, and a variant shows it
 is needed once the barrier is weakened.
 
@@ -131,7 +130,8 @@ Left out
 
 The model has no clock, so it checks no latency, not the 8-cycle bound of a steal and no
 throughput. Victim choice by work count is not modelled. The column is one message and not
-eight words, and the returned sums are one message and not eight. Lanes, rounding and the
+eight words, and the returned sums are one message and not eight. The model serves one
+column read at a time at a victim, while the RTL serves several. Lanes, rounding and the
 adder pipeline are not modelled; a merge is one step. Remote-read priority at the victim's
 SRAM, the ``LANES`` below 8 passes, resets, dropped all-zero chunks and the write-back of the
 running tile are not modelled. Only partition 0 has tile t rows waiting, and they leave in row
@@ -172,7 +172,7 @@ about six minutes on a shared machine.
      - 20
    * - own_first
      - mutual
-     - held stolen row first (7)
+     - held stolen row first (6)
      - deadlock
      - deadlock
      - 189,832
@@ -186,7 +186,7 @@ about six minutes on a shared machine.
      - 36
    * - no_wait
      - mutual
-     - decoder waits for a lent row (8)
+     - decoder waits for a lent row (7)
      - order
      - order
      - 28,694
