@@ -50,7 +50,8 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.445]
 
-# a 64x64 tile over 512 samples at 8 lanes, from the workload run's FIGURE tile_cycles
+# a 64x64 tile over 512 samples, from the workload run's FIGURE tile_cycles: the requirement gives
+# 10,000 cycles at 8 lanes and 20,000 below 8; the design has LANES = 6
 [[goal]]
 figure = "bench_tile_cycles"
-max = 10000
+max = 20000

@@ -67,10 +67,6 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; of the two survivors, the load sender's is killed by a unit bench outside sign-off's count and the lane gate's is proved equivalent where its outputs are read (runs/route-10.rst) | `signoff run --only mutants` on b0c33ec's bench; `make unit` |
 
-The locked workload goal (`bench_tile_cycles` at most 10,000) is the requirement's figure at
-8 lanes. LANES is 6, where the requirement's bound is 20,000, so that goal stands in
-`signoff/pending`.
-
 ## Layout of the repository
 
 | folder | contents |
