@@ -64,11 +64,8 @@ set_input_delay {*}$core -max $outside [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 # In the flow's own reading scan_en is free. It changes only between shift and capture, which the tester
 # spaces by a shift cycle, so its paths to the scan flops are bounded by that cycle and not by a core cycle.
-# A scan input reaches only SI pins, which capture in shift mode alone, so in the flow's reading it gets the
-# shift cycle as well.
 if {[info exists ::scan_enable_free]} {
     set_max_delay 10000 -from [get_ports scan_en]
-    set_max_delay 10000 -from [get_ports scan_in*]
 }
 set_input_delay {*}$core -max $outside [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]

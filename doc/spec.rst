@@ -759,7 +759,7 @@ stage does. Routing only the changed nets on the whole database made the router 
 every net without clearing what it found: on the top that took 4.6 CPU hours and left 18,718
 markers, and on the partition, rebuilt on a new machine, it left 1,088. Routing every net again
 moves the timing of every path by some picoseconds: on route-12 the repair ended at +10.2 ps and
-the rerouted database read +6.6 ps. A second ECO (stage eco2), repairing again and routing only
+the rerouted database read +6.6 ps. A second ECO, repairing again and routing only
 its own changes as below, did not converge on the partition, so the partition's final database
 comes from its first ECO.
 

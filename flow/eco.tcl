@@ -1,8 +1,7 @@
 # Timing ECO on the routed database: repair on extracted parasitics, then route what changed.
-# Stage eco2 runs it again on the first ECO's database.
 source flow/common.tcl
-set stage_source [dict get {eco 9_droute eco2 10_eco} $::env(STAGE)]
-set stage_output [dict get {eco 10_eco eco2 10_eco2} $::env(STAGE)]
+set stage_source 9_droute
+set stage_output 10_eco
 set source_db $build/$stage_source.odb
 set spef $build/reports/$stage_source.spef
 exec env SPEF_DB=$source_db SPEF_OUT=$spef openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/spef.tcl >@ stdout 2>@ stderr
@@ -23,11 +22,6 @@ read_spef -corner SS $spef
 read_spef -corner FF $spef
 read_sdc {*}$::deferred_sdc
 
-# The flow's reading bounds scan inputs by the shift cycle, but sign-off's functional mode times
-# them at the core cycle, since a scan flop's setup check at SI does not depend on scan_en. On
-# route-12 scan_in[3] reached u_ports.sum_row[1]_reg/SI through two hold buffers 16.7 ps late at
-# sign-off, a path that the ECO had timed against 10 ns.
-unset_path_exceptions -from [get_ports -quiet scan_in*]
 puts "eco: before repair, on extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
@@ -541,7 +535,7 @@ global_route -start_incremental
 # extracted parasitics, and the pads stand side by side, so their wires count as nothing.
 if {$::env(BLOCK_CLOCK) ne ""} {
     source flow/clock_balance.tcl
-    set pad_prefix [dict get {eco epad eco2 e2pad} $::env(STAGE)]
+    set pad_prefix epad
     proc balance_begin {} {}
     proc balance_end {} {}
     set tolerance [expr {$::env(CTS_ROUTED_TOLERANCE) * 1e-12}]

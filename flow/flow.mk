@@ -61,7 +61,6 @@ STAGE_SETTINGS.droute := DROUTE_PASSES MACROS BLOCK_LIBS
 STAGE_SETTINGS.eco := ECO_SETUP_MARGIN ECO_CLEAR_RING BLOCK_CLOCK CTS_PAD_BUFFER CTS_BALANCE_TOLERANCE CTS_ROUTED_TOLERANCE \
 	CTS_ROUTED_QUANTILE HOLD_MARGIN HOLD_BUFFER PORT_BUFFER ECO_PORT_SKEW MAX_FANOUT SETUP_REPAIR_ITERATIONS MAX_UTILIZATION DROUTE_ITERATIONS ECO_ROUTE ECO_ROUTE_ROUNDS \
 	BLOCK_LEF MACROS BLOCK_LIBS
-STAGE_SETTINGS.eco2 := $(STAGE_SETTINGS.eco)
 STAGE_SETTINGS.final := FINAL_SOURCE FILL_CELLS PHYSICAL_CELLS MACROS BLOCK_LIBS
 
 # A setting of one stage: LEVEL.STAGE.NAME where the level gives it, else LEVEL.NAME
@@ -103,7 +102,6 @@ $(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clo
 $(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1),groute) $(call setting,$(1),groute,BLOCK_CLOCK))
 $(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1),droute))
 $(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1),eco) $(call setting,$(1),eco,BLOCK_CLOCK))
-$(call stage,$(1),eco2,10_eco2,flow/eco.tcl,$(FLOW_BUILD)/$(1)/10_eco.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1),eco2) $(call setting,$(1),eco2,BLOCK_CLOCK))
 $(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/$($(1).FINAL_SOURCE).odb)
 endef
 

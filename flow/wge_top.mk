@@ -17,7 +17,6 @@ wge_top.BLOCK_LEF := $(FLOW_BUILD)/wge_partition/views/wge_partition.lef
 wge_top.BLOCK_GDS := $(FLOW_BUILD)/wge_partition/views/wge_partition.gds
 wge_top.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/plan/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/plan/wge_partition_fast.lib
 wge_top.eco.BLOCK_LIBS := SS:$(FLOW_BUILD)/wge_partition/views/wge_partition_slow.lib FF:$(FLOW_BUILD)/wge_partition/views/wge_partition_fast.lib
-wge_top.eco2.BLOCK_LIBS := $(wge_top.eco.BLOCK_LIBS)
 wge_top.final.BLOCK_LIBS := $(wge_top.eco.BLOCK_LIBS)
 
 # Floorplan
@@ -79,7 +78,6 @@ wge_top.CTS_BALANCE_LEVELS := 1
 # partitions' registers against the top's own within 5 ps at SS
 wge_top.BLOCK_CLOCK := $(FLOW_BUILD)/wge_partition/plan/wge_partition_slow.clock
 wge_top.eco.BLOCK_CLOCK := $(FLOW_BUILD)/wge_partition/views/wge_partition_slow.clock
-wge_top.eco2.BLOCK_CLOCK := $(wge_top.eco.BLOCK_CLOCK)
 wge_top.TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 wge_top.TRUNK_SEGMENT := 120
 wge_top.CTS_PAD_BUFFER := BUFx4_ASAP7_75t_L
