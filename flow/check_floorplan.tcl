@@ -32,24 +32,48 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-if {$::env(CHANNEL) eq ""} {
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set low [expr {$::env(UTILIZATION) - 1.0}]
-    set high $::env(MAX_UTILIZATION)
-    if {$utilization < $low || $utilization > $high} {
-        fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization $low $high]
+
+# The starting utilization is the synthesized netlist's area, read from the floorplan database,
+# over this database's core. Placement has grown the netlist since, so the placed figure is held
+# only to the repair ceiling.
+if {$::env(START_UTILIZATION) ne ""} {
+    set before $failures
+    set start 0.0
+    if {![file isfile $::env(FLOORPLAN_DB)]} {
+        fail "no floorplan database $::env(FLOORPLAN_DB)"
     } else {
-        pass [format "utilization %.1f%% (start %s%%, at most %s%%)" $utilization $::env(UTILIZATION) $high]
+        set floorplan_db [odb::dbDatabase_create]
+        odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
+        set start_area 0.0
+        foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+            set master [$inst getMaster]
+            set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        odb::dbDatabase_destroy $floorplan_db
+        set start [expr {100.0 * $start_area / $core_area}]
+        set low [expr {$::env(START_UTILIZATION) - 1.0}]
+        set high [expr {$::env(START_UTILIZATION) + 1.0}]
+        if {$start < $low || $start > $high} {
+            fail [format "starting utilization %.1f%% is outside %.0f%% to %.0f%%" $start $low $high]
+        }
+    }
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    if {$utilization > $::env(MAX_UTILIZATION)} {
+        fail [format "placed utilization %.1f%% is above %s%%" $utilization $::env(MAX_UTILIZATION)]
+    }
+    if {$failures == $before} {
+        pass [format "starting utilization %.1f%% (%s%%), placed %.1f%% (at most %s%%)" \
+            $start $::env(START_UTILIZATION) $utilization $::env(MAX_UTILIZATION)]
     }
 }
 
 # Outline: wide over tall
-if {$::env(ASPECT) ne ""} {
-    set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
-    if {abs($aspect / $::env(ASPECT) - 1.0) > 0.05} {
-        fail [format "core aspect %.2f:1, not %s:1" $aspect $::env(ASPECT)]
+if {$::env(OUTLINE_ASPECT) ne ""} {
+    set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
+    if {abs($aspect / $::env(OUTLINE_ASPECT) - 1.0) > 0.05} {
+        fail [format "die %.2f x %.2f um is %.2f:1, not about %s:1" [um [$die dx]] [um [$die dy]] $aspect $::env(OUTLINE_ASPECT)]
     } else {
-        pass [format "core %.2f x %.2f um, aspect %.2f:1" [um [$core dx]] [um [$core dy]] $aspect]
+        pass [format "die %.2f x %.2f um, aspect %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
     }
 }
 
@@ -174,7 +198,7 @@ if {[dict size $partitions]} {
         pass "P0 to P3 R0 in the north row, P4 to P7 MX in the south row, fixed, in four columns, apart"
     }
 
-    # Channels between neighbours in a row
+    # Channels between neighbours in a row: at least the floorplan's width, at most the specification's
     set before $failures
     set widths {}
     foreach members {{0 1 2 3} {4 5 6 7}} {
@@ -183,11 +207,13 @@ if {[dict size $partitions]} {
             lappend widths [format %.3f $width]
             if {$width < $::env(CHANNEL)} {
                 fail [format "channel between P%d and P%d is %.3f um, less than %s um" $left $right $width $::env(CHANNEL)]
+            } elseif {$width > $::env(CHANNEL_MAX)} {
+                fail [format "channel between P%d and P%d is %.3f um, more than %s um" $left $right $width $::env(CHANNEL_MAX)]
             }
         }
     }
     if {$failures == $before} {
-        pass "channels P0 to P3 [lrange $widths 0 2] um, P4 to P7 [lrange $widths 3 5] um (at least $::env(CHANNEL) um)"
+        pass "channels P0 to P3 [lrange $widths 0 2] um, P4 to P7 [lrange $widths 3 5] um ($::env(CHANNEL) to $::env(CHANNEL_MAX) um)"
     }
 
     # Spine: between the rows, holding every row, every cell of the top and the west and east pins
@@ -261,7 +287,8 @@ if {[dict size $partitions]} {
     }
 }
 
-# Pin sides and layer
+# Pin sides and layer, the specification's sides ahead of the level's own
+set sides [concat $::env(REQUIRED_PIN_SIDES) $::env(PIN_SIDES)]
 set wrong {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
@@ -269,7 +296,7 @@ foreach bterm [$block getBTerms] {
     incr signal_pins
     set name [$bterm getName]
     set want ""
-    foreach entry $::env(PIN_SIDES) {
+    foreach entry $sides {
         lassign [split $entry :] pattern side
         if {[string match $pattern $name]} { set want $side; break }
     }
@@ -288,11 +315,12 @@ foreach bterm [$block getBTerms] {
 if {[llength $wrong]} {
     fail "[llength $wrong] pins off their side or layer, such as [lrange $wrong 0 4]"
 } else {
-    pass "$signal_pins signal pins on their sides ($::env(PIN_SIDES)) on $::env(PIN_LAYERS)"
+    pass "$signal_pins signal pins on their sides ($sides) on $::env(PIN_LAYERS)"
 }
 
-# Routing layers kept in the database
-lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
+# Routing layers kept in the database: the level's own bottom layer, the specification's top layer
+set bottom_layer [lindex $::env(ROUTING_LAYERS) 0]
+set top_layer $::env(ROUTING_LAYER_MAX)
 set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 if {$bottom ne $bottom_layer || $top ne $top_layer} {
@@ -340,7 +368,8 @@ proc patch_layers {wire} {
 
 # Routed wires: none above the top routing layer, and the shapes on the reserved layer kept
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-set reserved_layer [expr {$::env(RESERVED_LAYER) ne "" ? [$tech findLayer $::env(RESERVED_LAYER)] : ""}]
+lassign [split $::env(RESERVED_TRACKS) :] reserved_name reserved_every
+set reserved_layer [expr {$reserved_name ne "" ? [$tech findLayer $reserved_name] : ""}]
 set routed 0
 set high_wires 0
 set routed_shapes {}
@@ -368,9 +397,10 @@ if {$high_wires} {
     pass "no nets routed yet"
 }
 
-# Reserved tracks: every RESERVED_EVERY-th track of the layer free of the level's own shapes
-if {$::env(RESERVED_LAYER) ne ""} {
-    set layer [$tech findLayer $::env(RESERVED_LAYER)]
+# Reserved tracks: every n-th track of the layer (RESERVED_TRACKS, layer:n) free of the level's own shapes
+if {$reserved_name ne ""} {
+    set before $failures
+    set layer $reserved_layer
     set grid [$block findTrackGrid $layer]
     set tracks [$grid getGridY]
     set shapes {}
@@ -409,10 +439,14 @@ if {$::env(RESERVED_LAYER) ne ""} {
         }
     }
     set share [expr {100.0 * $reserved / [llength $tracks]}]
-    set need [expr {100.0 / $::env(RESERVED_EVERY)}]
-    if {$share < $need - 0.5 || $signal_on_reserved} {
-        fail [format "%d of %d %s tracks reserved (%.1f%%, need %.1f%%), %d of them used" $reserved [llength $tracks] [$layer getName] $share $need $signal_on_reserved]
-    } else {
+    set need [expr {100.0 / $reserved_every}]
+    if {$share < $need - 0.5} {
+        fail [format "%d of %d %s tracks reserved (%.1f%%), fewer than one in %s" $reserved [llength $tracks] [$layer getName] $share $reserved_every]
+    }
+    if {$signal_on_reserved} {
+        fail [format "%d of %d %s tracks reserved, %d of them used" $reserved [llength $tracks] [$layer getName] $signal_on_reserved]
+    }
+    if {$failures == $before} {
         pass [format "%d of %d %s tracks reserved for the level above (%.1f%%), none used%s" $reserved [llength $tracks] [$layer getName] $share \
             [expr {$reserved_patches ? ", $reserved_patches router patches on the layer not measured" : ""}]]
     }

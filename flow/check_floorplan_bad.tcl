@@ -59,4 +59,33 @@ $encoder addPoint 30000 [lindex $centres 20]
 $encoder addTechVia [$tech findVia VIA56]
 $encoder end
 
+# The northmost tenth of the M6 reserves removed
+set reserves {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} { lappend reserves [list [$box yMin] $obstruction] }
+}
+set reserves [lsort -integer -index 0 $reserves]
+foreach item [lrange $reserves end-[expr {[llength $reserves] / 10 - 1}] end] {
+    odb::dbObstruction_destroy [lindex $item 1]
+}
+
+# Routing opened up to M7, and a signal wire on it
+$block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} break
+}
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [$tech findLayer M7] ROUTED
+$encoder addPoint 40000 10000
+$encoder addPoint 40000 20000
+$encoder end
+
+# The core's south edge raised by a tenth of its height, for a starting utilization near 58%
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [expr {[$core yMin] + [$core dy] / 10}] [$core xMax] [$core yMax]]
+
+# The die widened east by a quarter
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$die dx] / 4}] [$die yMax]]
+
 write_db $::env(BAD_DB)

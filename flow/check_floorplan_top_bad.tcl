@@ -16,6 +16,11 @@ proc move {inst x y} {
 lassign [[partition 1] getLocation] x y
 move [partition 1] [expr {$x - 5000}] $y
 
+# P5 moved east, 15 um from P4
+set shift [expr {[[[partition 4] getBBox] xMax] + 15 * [$block getDbUnitsPerMicron] - [[[partition 5] getBBox] xMin]}]
+lassign [[partition 5] getLocation] x y
+move [partition 5] [expr {$x + $shift}] $y
+
 # P6 turned to R0 in its place and left unfixed
 set x [[[partition 6] getBBox] xMin]
 set y [[[partition 6] getBBox] yMin]
@@ -70,5 +75,8 @@ $encoder newPath [$tech findLayer M8] ROUTED
 $encoder addPoint 100000 124000
 $encoder addPoint 120000 124000
 $encoder end
+
+# The die raised north by a quarter of its height
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 4}]]
 
 write_db $::env(BAD_DB)

@@ -249,39 +249,43 @@ audit-selftest: $(LIB_DIR)/manifest.txt
 
 # Floorplan and scan targets of each level, on its placed database or, with CHECK_STAGE=11_final, its routed one
 CHECK_STAGE ?= 6_place
-CHECK_SETTINGS := UTILIZATION MAX_UTILIZATION ASPECT MACRO_ROW MACRO_HALO CHANNEL PIN_SIDES ROUTING_LAYERS RESERVED_LAYER RESERVED_EVERY \
-	SCAN_CHAINS SCAN_ENDS SCAN_NOT_LAST
+CHECK_SETTINGS := START_UTILIZATION MAX_UTILIZATION OUTLINE_ASPECT MACRO_ROW MACRO_HALO CHANNEL CHANNEL_MAX REQUIRED_PIN_SIDES PIN_SIDES \
+	ROUTING_LAYERS ROUTING_LAYER_MAX RESERVED_TRACKS SCAN_CHAINS SCAN_ENDS SCAN_NOT_LAST
 check_env = $(foreach name,$(CHECK_SETTINGS),'$(name)=$($(1).$(name))') 'PIN_LAYERS=$($(1).PIN_LAYER)'
 
 .PHONY: check-floorplan-top check-floorplan-top-selftest
 
-check-floorplan: $(FLOW_BUILD)/wge_partition/$(CHECK_STAGE).odb
-	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep check_floorplan; \
+check-floorplan: $(FLOW_BUILD)/wge_partition/$(CHECK_STAGE).odb $(FLOW_BUILD)/wge_partition/2_floorplan.odb
+	@env CHECK_DB=$< FLOORPLAN_DB=$(word 2,$^) CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+		| grep -E "check_floorplan|^Error"; \
 		exit $${PIPESTATUS[0]}
 
 check-floorplan-top: $(FLOW_BUILD)/wge_top/$(CHECK_STAGE).odb
 	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_top) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -E "check_floorplan|^Error"; \
 		exit $${PIPESTATUS[0]}
 
-# The check must fail on a placed partition with a macro unmirrored, a pin moved north, a chain cut, and
-# a wire and a via on two reserved M6 tracks
-check-floorplan-selftest: $(FLOW_BUILD)/wge_partition/6_place.odb
+# The check must fail on a placed partition with a macro unmirrored, a pin moved north, a chain cut, a
+# wire and a via on two reserved M6 tracks, a tenth of the M6 reserves removed, the core cut by a tenth,
+# the die widened by a quarter, and routing opened up to M7 with a wire there
+check-floorplan-selftest: $(FLOW_BUILD)/wge_partition/6_place.odb $(FLOW_BUILD)/wge_partition/2_floorplan.odb
 	@mkdir -p $(FLOW_BUILD)/check
 	@env GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/check/bad.odb $(OPENROAD) flow/check_floorplan_bad.tcl > $(FLOW_BUILD)/check/bad.log 2>&1 \
 		|| { echo "check-floorplan-selftest: no bad database"; exit 1; }
-	@if env CHECK_DB=$(FLOW_BUILD)/check/bad.odb CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl \
+	@if env CHECK_DB=$(FLOW_BUILD)/check/bad.odb FLOORPLAN_DB=$(word 2,$^) CHECK_CHAINS=1 $(call check_env,wge_partition) $(OPENROAD) flow/check_floorplan.tcl \
 		> $(FLOW_BUILD)/check/check.log 2>&1; then \
 		grep check_floorplan $(FLOW_BUILD)/check/check.log; echo "check-floorplan-selftest: FAIL, the check passed a bad database"; exit 1; \
 	fi
 	@grep "check_floorplan: FAIL" $(FLOW_BUILD)/check/check.log
-	@for expected in "is R0, not MY" "pins off their side" "does not reach scan_out" ", 2 of them used"; do \
+	@for expected in "is R0, not MY" "pins off their side" "does not reach scan_out" ", 2 of them used" "fewer than one in 3" \
+		"is outside 51% to 53%" "not about 2:1" "routing layers M2 to M7, not M2 to M6" "signal wire shapes above M6"; do \
 		grep -q "$$expected" $(FLOW_BUILD)/check/check.log || { echo "check-floorplan-selftest: FAIL, no failure '$$expected'"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: PASS, the check failed the bad database on each planted fault"
 
 # The top's check must pass the placed top and fail a copy with a partition moved into its neighbour's
-# channel, a partition turned and unfixed, a cell in a channel, a pin on the wrong side, an M8 wire,
-# chain 0 cut and P5's last scan_out cut from the top's
+# channel, a partition moved 15 um from its neighbour, a partition turned and unfixed, a cell in a channel,
+# a pin on the wrong side, an M8 wire, chain 0 cut, P5's last scan_out cut from the top's, and the die
+# raised by a quarter
 check-floorplan-top-selftest: $(FLOW_BUILD)/wge_top/6_place.odb
 	@mkdir -p build/check_top
 	@env CHECK_DB=$< CHECK_CHAINS=1 $(call check_env,wge_top) $(OPENROAD) flow/check_floorplan.tcl > build/check_top/good.log 2>&1 \
@@ -294,6 +298,7 @@ check-floorplan-top-selftest: $(FLOW_BUILD)/wge_top/6_place.odb
 	fi
 	@grep "check_floorplan: FAIL" build/check_top/check.log
 	@for expected in "channel between P0 and P1 is" "g_partition[6].u_partition is R0, not MX" "g_partition[6].u_partition is not fixed" \
+		"channel between P4 and P5 is 15.000 um, more than 12 um" "not about 3:1" \
 		"1 cells lie outside the spine" "1 pins off their side" "signal wire shapes above M7" \
 		"chain 0 from scan_in[0] does not reach g_partition[0].u_partition/scan_in[0]" "chain 5: scan_out[3] of g_partition[5].u_partition is open"; do \
 		grep -qF "$$expected" build/check_top/check.log || { echo "check-floorplan-top-selftest: FAIL, no failure '$$expected'"; exit 1; }; \

@@ -24,6 +24,14 @@ wge_partition.ROUTING_LAYERS := M2 M6
 wge_partition.RESERVED_LAYER := M6
 wge_partition.RESERVED_EVERY := 3
 
+# Floorplan check: the specification's limits, set apart from the floorplan's own settings so
+# that a change of floorplan cannot move them
+wge_partition.START_UTILIZATION := 52
+wge_partition.OUTLINE_ASPECT := 2
+wge_partition.REQUIRED_PIN_SIDES := *:south
+wge_partition.ROUTING_LAYER_MAX := M6
+wge_partition.RESERVED_TRACKS := M6:3
+
 # Power grid
 wge_partition.PDN := flow/pdn_partition.tcl
 

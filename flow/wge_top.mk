@@ -33,6 +33,13 @@ wge_top.PIN_SIDES := in_*:west apb_*:west clk_*:west rst_*:west scan_*?[2367]?:e
 wge_top.PIN_LAYER := M4 M6
 wge_top.ROUTING_LAYERS := M2 M7
 
+# Floorplan check: the specification's limits, set apart from the floorplan's own settings so
+# that a change of floorplan cannot move them
+wge_top.CHANNEL_MAX := 12
+wge_top.OUTLINE_ASPECT := 3
+wge_top.REQUIRED_PIN_SIDES := in_*:west apb_*:west out_*:east
+wge_top.ROUTING_LAYER_MAX := M7
+
 # Power grid
 wge_top.PDN := flow/pdn_top.tcl
 
