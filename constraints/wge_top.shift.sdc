@@ -16,6 +16,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
+# A partition's Liberty view has one clock-to-output arc for both analyses, timed with the late
+# delays inside. Its early paths inside run up to 5.7% faster (the cells' lower pin capacitances,
+# at SS), so the view's early arcs take 0.89 in place of 0.95. Flat timing reads no view.
+set_timing_derate -early 0.89 -cell_delay [get_lib_cells -quiet */wge_partition]
+
 # Scan enable high
 # Shift mode holds scan_en at 1 for the whole test, so every scan flop takes SI.
 set_case_analysis 1 [get_ports scan_en]

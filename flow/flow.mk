@@ -170,8 +170,8 @@ endef
 
 # $(1) level, $(2) view name, $(3) corner, $(4) folder, $(5) database stage
 define view_lib
-$(FLOW_BUILD)/$(1)/$(4)/$(2).key: FORCE flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
-	@flow/stamp.sh $$@ flow/timing_model.tcl flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt $$(call settings,$(1),final)
+$(FLOW_BUILD)/$(1)/$(4)/$(2).key: FORCE flow/timing_model.tcl flow/view_tables.py flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
+	@flow/stamp.sh $$@ flow/timing_model.tcl flow/view_tables.py flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt $$(call settings,$(1),final)
 
 $(FLOW_BUILD)/$(1)/$(4)/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/$(5).odb $(FLOW_BUILD)/$(1)/$(4)/$(1).spef $(FLOW_BUILD)/$(1)/$(4)/$(2).key
 	@mkdir -p $$(@D)
@@ -205,6 +205,15 @@ $(foreach name,$(LEVELS),$(eval $(call views,$(name))))
 $(foreach name,$(LEVELS),$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,$(name),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),views,11_final))))
 $(foreach name,$(LEVELS),$(if $($(name).PLAN_SOURCE),$(eval $(call plan_views,$(name)))))
 $(foreach name,$(LEVELS),$(if $($(name).PLAN_SOURCE),$(foreach entry,$(VIEW_CORNERS),$(eval $(call view_lib,$(name),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),plan,$($(name).PLAN_SOURCE))))))
+
+# Netlist and placement-estimated parasitics of the top's global routing database, on which the
+# partitions' views are compared with flat timing before detailed routing (scripts/boundary_timing.sh)
+.PHONY: wge_top-estimate
+wge_top-estimate: $(FLOW_BUILD)/wge_top/8_groute.odb flow/estimate.tcl
+	@mkdir -p $(FLOW_BUILD)/wge_top/estimate
+	@env $(call flow_env,wge_top,groute) ESTIMATE_DB=$< ESTIMATE_OUT=$(FLOW_BUILD)/wge_top/estimate/wge_top \
+		'PHYSICAL_CELLS=$(wge_top.PHYSICAL_CELLS)' $(OPENROAD) flow/estimate.tcl > $(FLOW_BUILD)/wge_top/logs/estimate.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/wge_top/logs/estimate.log; exit 1; }
 
 # A small picture of each placed level
 define picture

@@ -2,7 +2,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 set started [clock seconds]
 
@@ -25,15 +24,8 @@ proc fail {message} {
     exit 1
 }
 
-# Views of the corner
-set stream [open build/lib/$corner.list]
-foreach line [split [read $stream] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "#*" $line]} { read_liberty $line }
-}
-close $stream
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+source scripts/corner_views.tcl
+read_corner_views $corner
 
 # Netlists, linked flat
 # The partition is linked from its netlist. Its Liberty view is never read, so a missing module stops the link.

@@ -44,6 +44,7 @@ step top-scan-shift python3 scripts/scan_shift.py wge_top --db build/flow/wge_to
 step fourstate-rtl bash tests/fourstate/run.sh
 step fourstate-elaborated bash tests/fourstate/run.sh --elaborated
 step flat-timing bash scripts/flat_timing.sh
+step boundary-timing bash scripts/boundary_timing.sh
 step partition-clock-report bash scripts/clock_report.sh wge_partition --odb build/flow/wge_partition/11_final.odb \
     --spef build/flow/wge_partition/views/wge_partition.spef
 step top-clock-report bash scripts/clock_report.sh wge_top --odb build/flow/wge_top/11_final.odb \
