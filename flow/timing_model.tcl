@@ -49,7 +49,7 @@ set clock_slews {5 30 60 120}
 set reference_data_slew 40
 set reference_clock_slew 30
 
-# Arcs of the outputs and the clock pin, once for each clock slew. write_timing_model leaves out the
+# Arcs of the outputs, once for each clock slew. write_timing_model leaves out the
 # derates, which the level above applies to these arcs as cell delays.
 set_input_transition $reference_data_slew $data_ports
 foreach clock_slew $clock_slews {

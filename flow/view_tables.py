@@ -199,7 +199,6 @@ def main():
         load_templates[loads] = f"view_delay_{number}"
         add_template(library, load_templates[loads], ["input_net_transition", "total_output_net_capacitance"],
                      [clock_slews, list(loads)])
-    add_template(library, "view_clock", ["input_net_transition"], [clock_slews])
     add_template(library, "view_constraint", ["constrained_pin_transition", "related_pin_transition"],
                  [data_slews, clock_slews])
 
@@ -220,14 +219,9 @@ def main():
                 continue
             related = timing.attribute("related_pin").strip('"') if timing.attribute("related_pin") else None
             if name == clock_pin and kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                for table in timing.groups():
-                    rows = [table_values(found[position].groups(table.name)[0])[1] for found in timings]
-                    if any(len(row) != 1 for row in rows):
-                        fail(f"clock tree path of {name} is not scalar")
-                    table.args = "view_clock"
-                    table.items = [("index_1", f"({quoted(clock_slews)})", "complex"),
-                                   ("values", f"({quoted([row[0] for row in rows])})", "complex")]
-                arcs += 1
+                # Kept at the reference clock slew: with ideal clocks the level above takes this
+                # insertion at the unbuffered clock net's slew, far off any table
+                pass
             elif related == clock_pin:
                 for table in timing.groups():
                     if table.name not in DELAY_TABLES:
@@ -278,7 +272,7 @@ def main():
     with open(options.out, "w") as stream:
         write(library, stream)
     print(f"view_tables: {len(names)} pins, {constrained} inputs with setup and hold tables, "
-          f"{arcs} clock arcs over {len(clock_slews)} clock slews")
+          f"{arcs} output arcs over {len(clock_slews)} clock slews")
 
 
 if __name__ == "__main__":
