@@ -703,11 +703,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 
 # Drivers of pins near the slew limit go one drive strength up. The rerouting below lengthens some
-# wires: in the partition _82737_/Y read 307 ps here and 339 ps after routing, over the library's
-# 320 ps. A 15 ps margin takes in about 25 nets there; 15 % on repair_design took in 114 pins.
+# wires by up to about 30 ps of slew: in the partition _82737_/Y read 307 ps here and 339 ps after
+# routing, and on route-15 _82824_/Y, under 305 ps here, read 326 ps, over the library's 320 ps.
 # The limit is that of the pin with the least slew slack, the library's default_max_transition.
 set slew_limit [sta::max_slew_check_limit]
-set slew_margin 15
+set slew_margin 40
 
 # Worst pin of each net near the limit
 set near {}
