@@ -41,8 +41,9 @@ done
 command -v sta > /dev/null || { echo "BOUNDARY-ERROR: sta not found"; missing=1; }
 [[ $missing -eq 0 ]] || exit 1
 
-# Each corner in sessions of its own, the view-based one beside the flat one
 mkdir -p "$out"
+
+# Each corner in sessions of its own, the view-based one beside the flat one
 status=0
 for corner in $corners; do
     for kind in view flat; do

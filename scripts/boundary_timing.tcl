@@ -17,7 +17,7 @@ if {$::env(BOUNDARY_VIEW) ne ""} {
 }
 read_verilog $::env(BOUNDARY_TOP_NETLIST)
 if {![link_design -no_black_boxes wge_top]} { fail "link of wge_top" }
-set partitions [lsort -dictionary [get_full_name [get_cells -filter "ref_name == wge_partition" *]]]
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == wge_partition" *] { get_full_name $cell }]]
 if {[llength $partitions] != 8} { fail "[llength $partitions] partition instances in the top netlist, expected 8" }
 
 read_spef $::env(BOUNDARY_TOP_SPEF)
@@ -42,12 +42,12 @@ foreach name $partitions {
     foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]]] {
         set port [get_name $pin]
         if {$port in {clk_core VDD VSS}} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
+        set net [$pin net]
+        if {$net eq "NULL"} continue
         set direction [get_property $pin direction]
         foreach other [get_pins -quiet -of_objects $net] {
             if {[get_property $other is_hierarchical]} continue
-            if {[string match $name/* [get_full_name $other]]} continue
+            if {[string equal -length [string length $name/] $name/ [get_full_name $other]]} continue
             set other_direction [get_property $other direction]
             if {$direction eq "input" && $other_direction ne "output"} continue
             if {$direction eq "output" && $other_direction ne "input"} continue
