@@ -12,8 +12,14 @@ The hand-off views of both levels (GDS, abstract LEF, Liberty for the slow, typi
 fast corners, netlist, SPEF and the SDC of each mode) are built under
 ``build/flow/LEVEL/views`` from a clean checkout by ``make LEVEL-views``. Each is written
 from the level's routed and filled database (``11_final.odb``): the SPEF by OpenRCX, each
-Liberty corner in a session of its own from that SPEF and an SDC without input drivers, and
-the abstract LEF with the partition's reserved M6 tracks and its pin openings left free. The
+Liberty corner in a session of its own from that SPEF, and the abstract LEF with the
+partition's reserved M6 tracks and its pin openings left free. In a partition's Liberty view,
+each input's setup and hold is a table of the input's slew (5 to 320 ps) and the clock pin's slew
+(5 to 120 ps), with the partition's own 5% OCV in it, and each clock-to-output arc is a table of
+the clock pin's slew and the load, without derates. The view has one such arc for both analyses,
+timed with the late delays inside, so the level above derates its early arcs by 0.89 in place of
+0.95 (the lowest early over late ratio of the arcs is 0.943 at SS). The clock pin's insertion is
+given at a slew of 30 ps. The
 partition's abstract depends only on its floorplan and grid, and is written from its detailed
 routing database, as are the timing views in ``build/flow/wge_partition/plan`` on which the top
 is placed and routed before its ECO. The top's ECO, final database and views read the final

@@ -405,3 +405,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - 27,469, 6,192 and 4,303 markers after iterations 0 to 2 (top-m 38,751, 11,100 and 10,048)
      - n/a
      - route-14.rst
+   * - route-15
+     - partition
+     - fca623b's constraints (scan inputs at the core cycle in every stage), flow of 8ed51ac, from RTL on a new machine
+     - GDS, views and a whole sign-off run: FAIL, 26 checks passed, electrical (2 slew pins at 327.8 ps)
+     - +11.8 after the ECO's repair; +7.8 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0 (router); drc passes
+     - 6,943 (sign-off)
+     - route-15.rst
+   * - top-o
+     - top
+     - 8ed51ac (new partition views), top SDCs of 4425654 (views' early arcs derated 0.89), on route-15's plan views
+     - global routing; the boundary comparison on its estimated parasitics
+     - -30.6 (global route, after repair)
+     - -257.9 (global route)
+     - -104.2 (global route, in_data into the ingest)
+     - 0
+     - n/a
+     - n/a
+     - route-15.rst

@@ -53,13 +53,15 @@ for corner in $corners; do
             sta -no_init -no_splash -threads 2 -exit scripts/boundary_timing.tcl > "$out/${kind}_$corner.log" 2>&1 &
     done
     wait
+    sessions=0
     for kind in view flat; do
         if ! grep -q '^BOUNDARY: ' "$out/${kind}_$corner.log" || grep -E '^(Error|BOUNDARY-ERROR)' "$out/${kind}_$corner.log"; then
             echo "BOUNDARY-ERROR: $kind $corner session failed ($out/${kind}_$corner.log)"
+            sessions=1
             status=1
         fi
     done
-    [[ $status -eq 0 ]] || continue
+    [[ $sessions -eq 0 ]] || continue
     python3 scripts/boundary_compare.py "$out/view_$corner.tsv" "$out/flat_$corner.tsv" --tolerance "$tolerance" --label "func $corner" \
         | tee "$out/compare_$corner.txt" || status=1
 done

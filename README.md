@@ -16,34 +16,34 @@ along the north edge in facing pairs, the logic below them, pins on the south ed
 partitions around the 81 um spine, the ingest at the west end, the crossbar at the centre, the
 write-back's slot registers towards the east end.
 
-**Status: the partition is signed off; the top is not.** `signoff run signoff/wge_partition.toml
---record` gave SIGNOFF PASS (27 checks passed) on run route-13, built by `make
-wge_partition-views` with the flow of 6f2bc83: setup +6.6 ps and hold +5.2 ps at sign-off,
-no router marker, drc and lvs pass (runs/route-11.rst). The RTL was frozen at a3bba6e and changed
-three times since, in the top only (454ca76, 9f5a85e and d79d6e0), for the timing misses named in
-runs/route-2.rst, runs/route-3.rst and runs/route-4.rst. Between route-5, the partition's earlier
-pass, and route-13 the ECO was changed to estimate the nets that it changes, to hold the clock
-wires when it routes every other net again, to read the SDC after the parasitics, to upsize the
-leaf buffer of a late port register and to time scan inputs at the core cycle, as sign-off does.
+**Status: neither level is signed off on the current flow.** The partition was signed off on run
+route-13 (`signoff run signoff/wge_partition.toml --record`, SIGNOFF PASS, 27 checks passed,
+flow of 6f2bc83, runs/route-11.rst). Built again from its RTL on a new machine with the scan
+inputs timed at the core cycle in every stage (run route-15, flow of 8ed51ac), it passed 26 checks
+and missed one: two pins at 327.8 ps against the 320 ps slew limit, after the ECO had rerouted
+every net (setup +7.8 ps, hold +0.8 ps at sign-off). e5f00de widens the ECO's slew guard band to
+40 ps; run route-16, route-15's routing through that ECO, had not finished at this writing.
 
-The top's last whole sign-off run is top-m-eco (runs/route-14.rst): top-m, placed and routed on
-the partition's routed views at 36089b6, taken through its ECO (one local routing round), final
-database and views at 57f2677 in a scratch build, and `signoff run signoff/wge_top.toml
---record` on it: SIGNOFF FAIL, 21 checks passed. Setup misses by 58.2 ps (28 endpoints, in
-the write-back) and hold by 8.1 ps at SS; slew misses at 61 pins and clock slew at 39 register
-clock pins (98.0 ps at TT); lvs finds 94 shorts, the routing check 452 shorts and 1,757 markers
-(most of them corner spacing and shorts at x 300 to 450 um and 600 to 750 um, where top-m's
-detailed routing had left its markers), and drc 12 rules. IR drop
-(1.15% on VDD, 0.68% on VSS at the bumps), capacitance, port skew and output budgets now pass.
-Every miss stands in `signoff/pending` with top-m-eco's figure.
+The partition's timing views were wrong at the boundary, which made the top's own timing of a
+partition better than flat timing: `write_timing_model` leaves out the derates, gives each input
+one setup and hold at no slew, and holds one clock-to-output arc for both analyses
+(runs/route-15.rst). The views are now written with derated setup and hold tables of the input's
+and the clock pin's slew (4425654, 8ed51ac), and the top's SDCs derate their early arcs by 0.89.
+`scripts/boundary_timing.sh` compares view-based and flat timing at every top pin on a
+partition's net. On top-o's global routing database (estimated parasitics, route-15's partition)
+the new views read every data input within 3.1 ps of flat timing, where the old ones read the
+inputs 11 to 119 ps better for setup; the check still fails on three groups of outputs
+(xo_wb_row up to 109.5 ps better for setup, xo_col_data up to 10.4 ps, scan_out[3] up to 98.3 ps
+better for hold), which stand in `signoff/pending`.
 
-Top-m's detailed routing had left 1,350 markers, and 1,346 of them lay on or within 1.5 um of
-the M7 strap pairs, whose rail via stacks were as wide as the straps and fenced off M3 and M5.
-2713c59 makes those stacks two cuts wide and times scan inputs at the core cycle in the top's
-flow. Built so from its power grid stage (run top-n), the top reached global routing at
--30.4 ps setup (TNS -42.8 ps) and +9.1 ps hold with no overflow, and each detailed-routing
-iteration left 29 to 57% fewer markers than top-m's, until the router was stopped for memory in
-its fourth iteration. Its detailed routing, ECO and sign-off are the next runs.
+The top's last whole sign-off run is top-m-eco (runs/route-14.rst), on the old views: SIGNOFF
+FAIL, 21 checks passed. Setup misses by 58.2 ps and hold by 8.1 ps at SS, slew at 61 pins and
+clock slew at 39 register clock pins; lvs finds 94 shorts, the routing check 452 shorts and
+1,757 markers, and drc 12 rules. IR drop (1.15% on VDD, 0.68% on VSS), capacitance, port skew
+and output budgets pass. Every miss stands in `signoff/pending` with top-m-eco's figure. On the
+new views the top has reached global routing (run top-o): -30.6 ps setup, no overflow, and a new
+hold miss of 104.2 ps at in_data into the ingest, whose gated clock branches come out 114 ps
+later than the balance's target. Its detailed routing, ECO and sign-off are the next runs.
 
 ## Targets and results
 
@@ -53,6 +53,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 |---|---|---|---|
 | clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.6 ps (whole sign-off run, route-13; earlier +5.8 ps at route-5, -19.2 ps at route-10); top -58.2 ps (whole sign-off run after the ECO), -106.9 ps across the partitions' boundaries in flat timing | runs/route-11.rst, partition route-13 (6f2bc83); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677) |
 | hold at SS and FF | met | partition +5.2 ps (whole sign-off run, route-13); top -8.1 ps at SS (whole sign-off run after the ECO), -15.6 ps across the boundaries in flat timing | runs/route-11.rst, route-13; runs/route-14.rst, top-m-eco |
+| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | new views: every data input within 3.1 ps; 53 setup and 10 hold pins at SS over the tolerance, at xo_wb_row (up to 109.5 ps), xo_col_data (up to 10.4 ps at FF) and scan_out[3] (hold, up to 98.3 ps at FF); the old views 4,365 and 751 | `scripts/boundary_timing.sh` on top-o's global routing (estimated parasitics), route-15's partition; runs/route-15.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,702 cells routed | route-13 |
@@ -102,6 +103,7 @@ Debian's `rumur`.
 | `python3 scripts/scan_shift.py LEVEL` | a pattern through every scan chain of the level's netlist, in Verilator |
 | `bash tests/fourstate/run.sh` | four-state Icarus run of the top through reset (`--elaborated` on Yosys's elaboration) |
 | `bash scripts/flat_timing.sh` | both levels' netlists timed flat with each copy's SPEF, by mode and corner |
+| `bash scripts/boundary_timing.sh` | the top timed with the partitions' Liberty views and again flat, compared at every top pin on a partition's net (`make wge_top-estimate` writes the top's netlist and estimated parasitics of its global routing database for it) |
 | `bash scripts/clock_report.sh LEVEL` | insertion delay and skew per clock, at the port registers and SRAM pins |
 | `bash scripts/netlist_throughput.sh` | the workload bench on the top's netlist with the partitions as RTL |
 | `make model` | the Murphi runs of the steal protocol (about 6 minutes, outside CI) |
