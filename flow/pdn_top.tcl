@@ -82,7 +82,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # wire rules, so both connections get a wider cut pitch.
 # The rail stacks are two cuts wide. A stack as wide as the M7 strap lands a 0.5 um pad on M3 to
 # M6 at every rail, so each M7 pair fenced off 1.16 um of M3 and M5 tracks over the spine's
-# whole height, and 1,331 of top-m's 1,350 routing markers lay within 1.5 um of a pair.
+# whole height, and 1,346 of top-m's 1,350 routing markers lay within 1.5 um of a pair.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
