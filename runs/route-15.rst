@@ -213,8 +213,17 @@ u_ingest.g_entry[0].data[78]_reg misses by 104.2 ps, because the ingest's gated 
 clocked about 126 ps after the register that the port budgets count from. The balance at global
 routing reported its latest branch at 1,029.2 ps against a target of 915.2 ps, and a branch later
 than the target cannot be sped up by pads. Its hold repair inserted one buffer on those paths and
-stopped (RSZ-0064). Top-n, on the old views, had read +9.1 ps at this stage. The cause in the
-clock tree has not been found.
+stopped (RSZ-0064). Top-n, on the old views, had read +9.1 ps at this stage.
+
+The branches came out late in the clock tree stage already. There the balance
+(``balance_branches`` in ``flow/clock_balance.tcl``) found 261 branches, the latest at its target
+of 767.9 ps and the earliest 147.3 ps below it, and padded 260 of them at a first guess of 20 ps a
+pad. The pads then measured 24.2 ps each, and the latest branch stood at 853.6 ps, 85.7 ps over
+the target; the balance adds pads to early branches only. Global routing's balance, against the
+0.95 quantile of the branches (915.2 ps), started with its latest branch at 1,004.3 ps and ended
+at 1,029.2 ps, its pads measuring 24.9 ps against the first guess of 20. We have not traced which
+pads made the ingest's branches late, nor checked that a first guess near the measured 24 to 25
+ps would keep them at the target.
 
 Top-o's detailed routing, ECO, views and sign-off were not run in this pass.
 
@@ -226,6 +235,7 @@ Not run, and open
 - The FF corner of the boundary comparison, and the comparison on a routed top with extracted
   parasitics.
 - The xo_wb_row and scan_out[3] outputs and the high-fanout inputs' hold pessimism (above).
-- The ingest's late clock branches on top-o.
+- The ingest's late clock branches on top-o, and the clock balance's first guess of 20 ps a pad
+  (above).
 - The floorplan check's top selftest ran on top-o's placed database and passed; the partition's
   floorplan check and its selftest pass on route-15's placed database.
