@@ -221,9 +221,11 @@ of 767.9 ps and the earliest 147.3 ps below it, and padded 260 of them at a firs
 pad. The pads then measured 24.2 ps each, and the latest branch stood at 853.6 ps, 85.7 ps over
 the target; the balance adds pads to early branches only. Global routing's balance, against the
 0.95 quantile of the branches (915.2 ps), started with its latest branch at 1,004.3 ps and ended
-at 1,029.2 ps, its pads measuring 24.9 ps against the first guess of 20. We have not traced which
-pads made the ingest's branches late, nor checked that a first guess near the measured 24 to 25
-ps would keep them at the target.
+at 1,029.2 ps, its pads measuring 24.9 ps against the first guess of 20. The pads' 25% over the
+guess explains at most 22 ps of the tree stage's overshoot (seven pads for the earliest branch).
+The latest branch sat at the target and needed none of its own, so it must have taken pads placed
+for another branch, as a gated branch below a padded branch would. We have not traced which pads
+made the ingest's branches late.
 
 Top-o's detailed routing, ECO, views and sign-off were not run in this pass.
 
@@ -235,7 +237,6 @@ Not run, and open
 - The FF corner of the boundary comparison, and the comparison on a routed top with extracted
   parasitics.
 - The xo_wb_row and scan_out[3] outputs and the high-fanout inputs' hold pessimism (above).
-- The ingest's late clock branches on top-o, and the clock balance's first guess of 20 ps a pad
-  (above).
+- The ingest's late clock branches on top-o (above).
 - The floorplan check's top selftest ran on top-o's placed database and passed; the partition's
   floorplan check and its selftest pass on route-15's placed database.
