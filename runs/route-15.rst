@@ -180,9 +180,10 @@ it: 61 nets within 40 ps of the limit, 60 drivers upsized.
 
 Route-16's ECO read the same -20.8 ps and -3.2 ps on extraction and ended its repair at +11.8 ps
 and +10.0 ps, with 241 cells new, moved or resized (195 on route-15). Its global routing of every
-net again, one thread, had run for over 45 minutes when this record was written (the whole of
-route-15's ECO took about an hour), so its detailed routing, final database and sign-off run are
-not in this record.
+net again (``global_route -end_incremental``, FastRoute's maze rerouting on one thread) had not
+ended after more than 75 minutes, where the whole of route-15's ECO took about an hour, and the run was
+stopped. Its detailed routing, final database and sign-off run were not made, and why this global
+routing ran so long was not found.
 
 Run top-o (top, to global routing)
 ----------------------------------

@@ -22,7 +22,8 @@ flow of 6f2bc83, runs/route-11.rst). Built again from its RTL on a new machine w
 inputs timed at the core cycle in every stage (run route-15, flow of 8ed51ac), it passed 26 checks
 and missed one: two pins at 327.8 ps against the 320 ps slew limit, after the ECO had rerouted
 every net (setup +7.8 ps, hold +0.8 ps at sign-off). e5f00de widens the ECO's slew guard band to
-40 ps; run route-16, route-15's routing through that ECO, had not finished at this writing.
+40 ps; run route-16, route-15's routing through that ECO, was stopped in the ECO's global
+routing, which had not ended after more than 75 minutes.
 
 The partition's timing views were wrong at the boundary, which made the top's own timing of a
 partition better than flat timing: `write_timing_model` leaves out the derates, gives each input
