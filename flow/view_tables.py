@@ -151,11 +151,11 @@ def main():
     views = [parse(f"{options.work}/clock_{slew:g}.lib") for slew in clock_slews]
     if options.reference_clock_slew not in clock_slews:
         fail("the reference clock slew is not on the grid")
-    library = views[clock_slews.index(options.reference_clock_slew)]
+    reference = clock_slews.index(options.reference_clock_slew)
+    library = views[reference]
     cells = [view.groups("cell") for view in views]
     if any(len(found) != 1 for found in cells):
         fail("expected one cell in each view")
-    cell = cells[clock_slews.index(options.reference_clock_slew)][0]
     view_pins = [pins(found[0]) for found in cells]
     names = sorted(view_pins[0])
     if any(sorted(found) != names for found in view_pins):
@@ -204,7 +204,7 @@ def main():
 
     arcs = constrained = 0
     for name in names:
-        pin = view_pins[clock_slews.index(options.reference_clock_slew)][name]
+        pin = view_pins[reference][name]
         others = [found[name] for found in view_pins]
         timings = [other.groups("timing") for other in others]
         if any([timing_key(t) for t in found] != [timing_key(t) for t in timings[0]] for found in timings):
