@@ -172,7 +172,8 @@ in every stage) with the flow of 8ed51ac, 8 threads.
 
     fail slew/func/SS: 2 pins over; worst _82826_/A2 0.3278 ns (at most 0.32), _82824_/Y 0.3262 ns
 
-Setup was +7.8 ps and hold +0.8 ps at sign-off; drc, lvs, routing, gatesim, mutants and the other
+``runs/pictures/wge_partition-route-15.png`` is route-15's GDS, drawn in KLayout. Setup was
++7.8 ps and hold +0.8 ps at sign-off; drc, lvs, routing, gatesim, mutants and the other
 checks passed. _82824_, an OAI21xp5, read under 305 ps at the ECO's repair, so the ECO's 15 ps
 guard band left it alone, and the rerouting of every net lengthened its wire. e5f00de widens the
 guard band to 40 ps. Run route-16 is route-15's detailed routing taken through the ECO again with
@@ -207,7 +208,9 @@ The top was built on route-15's plan views (its detailed routing database) with 
      - -30.6 (TNS -257.9)
      - -104.2
 
-Global routing had no overflow (M2 40%, M4 39% of capacity). The worst setup paths are in_data
+Global routing had no overflow (M2 40%, M4 39% of capacity);
+``runs/pictures/wge_top-top-o-groute.png`` draws the global routing database's partitions
+(green), flops (blue) and other cells (grey). The worst setup paths are in_data
 through hold buffers into the ingest (-30.6 ps) and u_sum_path.read_entry[0]_reg into partition
 7's xi_sum_data[51] (-24.1 ps). The hold miss is new: in_data[78] into
 u_ingest.g_entry[0].data[78]_reg misses by 104.2 ps, because the ingest's gated branches are
