@@ -52,6 +52,127 @@ foreach entry $::env(PORT_CELLS) {
         [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
 }
 
+# Port registers at their pins (PORT_REGISTER_DEPTH, um from the south edge). Each signal port's
+# register, with the buffers and inverters between it and the pin, is held in a strip along the
+# stretch of edge that its pin group (PIN_ORDER) takes. Placed freely on route-15, 121 input and
+# 71 output registers of the partition stood more than 10 um from their pins, some 100 um, and
+# the top's views then read the xo_col_data outputs up to 10 ps better than flat timing.
+proc port_register_cells {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return {} }
+    set cells {}
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        for {set depth 0} {$depth < 4} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { return {} }
+            lappend cells $driver
+            if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} { return $cells }
+            if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return {} }
+            set net [[$driver findITerm A] getNet]
+        }
+        return {}
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+            if {[llength $loads] > 2} { return {} }
+            foreach inst $loads {
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    lappend cells $inst
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    lappend cells $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    return {}
+                }
+            }
+        }
+        set nets $next
+    }
+    return $cells
+}
+if {$::env(PORT_REGISTER_DEPTH) ne ""} {
+    set core [$block getCoreArea]
+    set depth [expr {int($::env(PORT_REGISTER_DEPTH) * 1000)}]
+    set groups {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $::env(PIN_ORDER) {
+            if {[string match $pattern $name]} {
+                dict lappend groups $pattern $bterm
+                break
+            }
+        }
+    }
+
+    # Each group's stretch is centred on its pins, at least 5 um wide, 2 um wider than its pins
+    # and wide enough for its cells at 30% of the strip; stretches that would overlap are pushed
+    # apart along the edge. Run from midpoint to midpoint between the groups' pins, the strip of
+    # the three xi_req ports was 1.2 um wide, and legalization found no place for their registers.
+    set spans {}
+    dict for {pattern bterms} $groups {
+        set xs [lmap bterm $bterms { lindex [$bterm getFirstPinLocation] 1 }]
+        set members {}
+        foreach bterm $bterms {
+            foreach inst [port_register_cells $bterm] { dict set members [$inst getName] $inst }
+        }
+        if {![dict size $members]} continue
+        set area 0
+        dict for {name inst} $members {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        set low [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        set width [expr {int(max($high - $low + 2000, 5000, $area / ($depth * 0.3)))}]
+        lappend spans [list $pattern [expr {($low + $high) / 2 - $width / 2}] $width $members]
+    }
+    set spans [lsort -integer -index 1 $spans]
+    set edge [$core xMin]
+    set placed {}
+    foreach span $spans {
+        lassign $span pattern x0 width members
+        set x0 [expr {max($x0, $edge)}]
+        lappend placed [list $pattern $x0 $width $members]
+        set edge [expr {$x0 + $width}]
+    }
+    set edge [$core xMax]
+    set spans {}
+    foreach span [lreverse $placed] {
+        lassign $span pattern x0 width members
+        set x0 [expr {min($x0, $edge - $width)}]
+        if {$x0 < [$core xMin]} {
+            puts "FLOW-ERROR: the port register strips do not fit along the edge"
+            exit 1
+        }
+        set spans [linsert $spans 0 [list $pattern $x0 $width $members]]
+        set edge $x0
+    }
+
+    set held 0
+    set index 0
+    foreach span $spans {
+        lassign $span pattern x0 width members
+        set region [odb::dbRegion_create $block "port_group_$index"]
+        lappend port_regions $region
+        odb::dbBox_create $region $x0 [$core yMin] [expr {$x0 + $width}] [expr {[$core yMin] + $depth}]
+        $region setRegionType INCLUSIVE
+        set group [odb::dbGroup_create $region "port_group_$index"]
+        dict for {name inst} $members { $group addInst $inst }
+        incr held [dict size $members]
+        incr index
+        puts [format "place: %d port register cells of %s held in %.1f to %.1f um, %s um deep" [dict size $members] $pattern \
+            [expr {$x0 / 1000.0}] [expr {($x0 + $width) / 1000.0}] $::env(PORT_REGISTER_DEPTH)]
+    }
+    puts "place: $held port register cells held at their pins"
+}
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY)
 
@@ -142,6 +263,34 @@ foreach entry $::env(SCAN_CHAINS) {
     set members [dict get $flops $clock]
     dict unset flops $clock
 
+    # Each chain starts at the flop nearest its scan_in pin and, where it ends on its scan_out
+    # port, ends at the flop nearest that pin, so that both ports are registered at their pins.
+    # Snaked from south to north, chain 3 of route-15 ended 139 um from scan_out[3].
+    set chain_ends {}
+    for {set part 0} {$part < $count} {incr part} {
+        set chain [expr {[llength $order] ? [lindex $order [expr {$band + $part}]] : $band + $part}]
+        set pins [list first [port_net "scan_in\[$chain\]"]]
+        if {![dict exists $ends $chain]} { lappend pins last [port_net "scan_out\[$chain\]"] }
+        foreach {role bterm} $pins {
+            lassign [$bterm getFirstPinLocation] found px py
+            set best ""
+            foreach inst $members {
+                if {$role eq "last" && [lsearch -exact [lmap pattern $::env(SCAN_NOT_LAST) { string match $pattern [$inst getName] }] 1] >= 0} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            dict set chain_ends $chain $role $best
+            set members [lsearch -all -inline -not -exact $members $best]
+            puts [format "scan: chain %d %s flop %s, %.1f um from %s" $chain [expr {$role eq "first" ? "starts at" : "ends at"}] [$best getName] \
+                [expr {$best_distance / 1000.0}] [$bterm getName]]
+        }
+    }
+
     # Split west to east into bands, one a chain, and snake each band from south to north in 10 um rows
     set by_x [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
     set size [expr {int(ceil([llength $by_x] / double($count)))}]
@@ -172,6 +321,9 @@ foreach entry $::env(SCAN_CHAINS) {
             }
             lappend members_in_order {*}[lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
         }
+
+        if {[dict exists $chain_ends $chain first]} { set members_in_order [linsert $members_in_order 0 [dict get $chain_ends $chain first]] }
+        if {[dict exists $chain_ends $chain last]} { lappend members_in_order [dict get $chain_ends $chain last] }
 
         # A chain never ends on a synchronizer's first stage
         set last [lindex $members_in_order end]

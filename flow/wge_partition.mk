@@ -5,7 +5,9 @@ wge_partition.RTL = $(sort $(wildcard rtl/partition/*.sv rtl/common/*.sv))
 wge_partition.BLACKBOX :=
 wge_partition.SYNTH_FLAVOR := L
 wge_partition.SYNTH_ADDER := kogge-stone
-wge_partition.SYNTH_KEEP := wge_lane wge_fp32_add
+# The port registers keep their hierarchy too: flattened, the xo_wb_row registers merged with the
+# write-back's copy of the row, and drove its logic across the partition besides their pins
+wge_partition.SYNTH_KEEP := wge_lane wge_fp32_add wge_port_registers
 wge_partition.CLOCK_PERIOD := 1111
 wge_partition.MACROS := fakeram_256x64 fakeram7_64x256
 
@@ -50,6 +52,8 @@ wge_partition.SDC := constraints/wge_partition.func.sdc
 wge_partition.PLACE_DENSITY := 0.65
 wge_partition.MAX_FANOUT := 64
 wge_partition.SETUP_MARGIN := 0
+# Port registers held within 6 um of the south edge, beside their pins
+wge_partition.PORT_REGISTER_DEPTH := 6
 
 # Floorplan check, and the ceiling for timing repair
 wge_partition.MAX_UTILIZATION := 70
