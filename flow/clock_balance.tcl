@@ -38,12 +38,15 @@ proc pad {loads input count location} {
 
 # Branch balance. The tree builder balances the branches behind clock gates against the ungated
 # tree only coarsely: on the top they were up to 170 ps apart, while each gate's registers lay
-# within 10 ps of each other. Each gate gets pad buffers ahead of its clock pin, and each leaf
-# of the ungated tree ahead of its leaf buffer, until the mean arrival of its registers at the
-# setup corner is within a tolerance of the latest of its clock.
+# within 10 ps of each other. Each gate, and each leaf of the ungated tree, gets pad buffers
+# ahead of its input until the mean arrival of its registers at the setup corner is within a
+# tolerance of the latest of its clock. A repair buffer hung on a leaf beside the leaf's own
+# registers counts with that leaf: on top-o's tree, wire14652 below clkbuf_leaf_159 was a branch
+# of its own and the latest, and its registers moved 71 ps with the leaf's pads.
 proc branch_unit {iterm} {
     set net [$iterm getNet]
     set unit ""
+    set open 1
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [net_driver $net]
         if {$driver eq ""} break
@@ -51,7 +54,13 @@ proc branch_unit {iterm} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} { return [list $inst CLK] }
         if {![regexp {^(BUF|INV|CKINV)} $master]} break
-        if {$unit eq ""} { set unit [list $inst A] }
+        if {$open && ![is_pad $inst]} {
+            if {$unit eq "" || [clocks_registers $net]} {
+                set unit [list $inst A]
+            } else {
+                set open 0
+            }
+        }
         set net [[$inst findITerm A] getNet]
     }
     return $unit
@@ -79,15 +88,34 @@ proc unit_arrivals {corner} {
     dict map {unit times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
 }
 
+# Pad buffers of this flow, of any stage
+proc is_pad {inst} {
+    regexp {^clkbuf_[a-z]*pad_[0-9]+$} [$inst getName]
+}
+
+# Whether a net clocks registers directly
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Pads the branches that are early by more than tolerance (s) at corner, in at most five rounds,
 # against the latest branch of each clock as found in the first round, or against the branch at
 # the given quantile of each clock's arrivals. Returns one pad's delay, as measured from the
-# rounds' moves (first guess 20 ps). A branch still early after the last round stops the stage,
-# or with strict 0 is reported and left.
+# rounds' moves. The first guess, 25 ps, lies above what a pad measured on top-o (24.2 ps at the
+# tree, 24.9 ps at global routing), and a branch padded before counts its own pads at no less than
+# it measured, since a pad too many cannot be taken back: two pads ahead of max_length14653, a
+# repair buffer at the end of a long clock wire, moved its registers 63 ps each.
+# A branch still early after the last round stops the stage, or with strict 0 is reported and left.
 proc balance_branches {tag corner tolerance strict {quantile 1.0}} {
     global pad_count
-    set per_pad 20e-12
+    set per_pad 25e-12
     set padded_units {}
+    set own_pad {}
     for {set round 0} {1} {incr round} {
         set means [unit_arrivals $corner]
         # The latest branch of each clock, found once
@@ -102,7 +130,9 @@ proc balance_branches {tag corner tolerance strict {quantile 1.0}} {
             # One pad's delay, from what the last round's pads moved
             set moves {}
             dict for {unit count} $padded_units {
-                lappend moves [expr {([dict get $means $unit] - [dict get $before $unit]) / $count}]
+                set move [expr {([dict get $means $unit] - [dict get $before $unit]) / $count}]
+                lappend moves $move
+                dict set own_pad $unit $move
             }
             set per_pad [lindex [lsort -real $moves] [expr {[llength $moves] / 2}]]
             if {$per_pad < 1e-12} {
@@ -131,7 +161,8 @@ proc balance_branches {tag corner tolerance strict {quantile 1.0}} {
         set padded_units {}
         dict for {unit mean} $early {
             lassign $unit inst pin_name
-            set count [expr {max(1, int(([dict get $targets [lindex $unit 2]] - $mean) / $per_pad))}]
+            set unit_pad [expr {[dict exists $own_pad $unit] ? max($per_pad, [dict get $own_pad $unit]) : $per_pad}]
+            set count [expr {max(1, int(([dict get $targets [lindex $unit 2]] - $mean) / $unit_pad))}]
             set iterm [$inst findITerm $pin_name]
             lassign [$inst getLocation] x y
             pad [list $iterm] [$iterm getNet] $count [list $x $y]
