@@ -170,13 +170,14 @@ endef
 
 # $(1) level, $(2) view name, $(3) corner, $(4) folder, $(5) database stage
 define view_lib
-$(FLOW_BUILD)/$(1)/$(4)/$(2).key: FORCE flow/timing_model.tcl flow/view_tables.py flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt
-	@flow/stamp.sh $$@ flow/timing_model.tcl flow/view_tables.py flow/common.tcl $($(1).SDC) $(LIB_DIR)/manifest.txt $$(call settings,$(1),final)
+$(FLOW_BUILD)/$(1)/$(4)/$(2).key: FORCE flow/timing_model.tcl flow/view_tables.py flow/common.tcl $($(1).SDC) $($(1).VIEW_DERATE_SDCS) $(LIB_DIR)/manifest.txt
+	@flow/stamp.sh $$@ flow/timing_model.tcl flow/view_tables.py flow/common.tcl $($(1).SDC) $($(1).VIEW_DERATE_SDCS) $(LIB_DIR)/manifest.txt $$(call settings,$(1),final)
 
 $(FLOW_BUILD)/$(1)/$(4)/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/$(5).odb $(FLOW_BUILD)/$(1)/$(4)/$(1).spef $(FLOW_BUILD)/$(1)/$(4)/$(2).key
 	@mkdir -p $$(@D)
 	@echo "flow: $(1) $(2) view in $(4)"
 	@env $$(call flow_env,$(1),final) CORNER=$(3) VIEW_NAME=$(1)_$(2) VIEW_DB=$$< VIEW_SPEF=$(FLOW_BUILD)/$(1)/$(4)/$(1).spef VIEW=$$@ \
+		'VIEW_DERATE_SDCS=$($(1).VIEW_DERATE_SDCS)' \
 		$(OPENROAD) flow/timing_model.tcl > $(FLOW_BUILD)/$(1)/logs/12_$(4)_$(2)_view.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/12_$(4)_$(2)_view.log; exit 1; }
 	@flow/log_check.sh $(FLOW_BUILD)/$(1)/logs/12_$(4)_$(2)_view.log
 	@test -s $$@

@@ -128,3 +128,19 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "view: early over late clock-to-output %.4f at %s, so an early derate of at most %.4f" \
     $lowest $lowest_port [expr {0.95 * $lowest}]]
+
+# The level above must derate the view's early arcs by no more than that bound, in each of its SDCs
+foreach path $::env(VIEW_DERATE_SDCS) {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    if {![regexp "set_timing_derate -early (\\S+) -cell_delay \\\[get_lib_cells -quiet \\*/$level\\\]" $text -> derate]} {
+        puts "FLOW-ERROR: $path sets no early derate on the $level view"
+        exit 1
+    }
+    if {$derate > 0.95 * $lowest} {
+        puts [format "FLOW-ERROR: %s derates the view's early arcs by %s, above the bound of %.4f" $path $derate [expr {0.95 * $lowest}]]
+        exit 1
+    }
+    puts "view: $path derates the early arcs by $derate, within the bound"
+}

@@ -95,5 +95,7 @@ wge_partition.FINAL_SOURCE := 10_eco
 
 # The top starts on the views of the routed database
 wge_partition.PLAN_SOURCE := 9_droute
+# The top's SDCs, whose early derate of the views each view checks against its own bound
+wge_partition.VIEW_DERATE_SDCS := constraints/wge_top.func.sdc constraints/wge_top.shift.sdc
 wge_partition.FILL_CELLS := $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 wge_partition.PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
