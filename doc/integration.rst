@@ -18,7 +18,9 @@ each input's setup and hold is a table of the input's slew (5 to 320 ps) and the
 (5 to 120 ps), with the partition's own 5% OCV in it, and each clock-to-output arc is a table of
 the clock pin's slew and the load, without derates. The view has one such arc for both analyses,
 timed with the late delays inside, so the level above derates its early arcs by 0.89 in place of
-0.95 (the lowest early over late ratio of the arcs is 0.943 at SS). The clock pin's insertion is
+0.95 (the lowest early over late ratio of the arcs is 0.943 at SS). Each view is checked against
+the top's SDCs when it is written, and the build stops if they derate it by more than 0.95 times
+that ratio. The clock pin's insertion is
 given at a slew of 30 ps. The
 partition's abstract depends only on its floorplan and grid, and is written from its detailed
 routing database, as are the timing views in ``build/flow/wge_partition/plan`` on which the top

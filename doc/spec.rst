@@ -585,7 +585,7 @@ and every flop shifts. The chains are split by clock.
    * - wge_partition
      - 4
      - clk_core
-     - every partition flop, 1,984 to 1,986 on each chain (7,942 flops)
+     - every partition flop, 1,984 to 1,987 on each chain (7,945 flops)
    * - wge_top
      - 8 (chains 0 to 7)
      - clk_core
@@ -598,6 +598,8 @@ and every flop shifts. The chains are split by clock.
 
 Every flop is on a chain, the synchronizers and the SRAM wrappers' flops included. Clock
 gates take scan_en as their test enable. No chain ends on the first stage of a synchronizer.
+A chain starts at the flop nearest its scan_in pin and, where it ends on a scan_out port, ends
+at the flop nearest that pin, so that the scan ports are registered at their pins as well.
 A full load of the longest chain takes 9,218 cycles, 92 us at 100 MHz. The chain lengths are
 those that the scan shift run traced on the placed databases.
 
@@ -620,8 +622,11 @@ faces a channel. The row is 133.4 um of macros, about 10 um of channel for each 
 and grad pairs (64-bit ports) and about 25 um for the psum pair (1,040 signal pins and the
 first adder stage). That leaves about 7.6 um of the 186 um for halos and edges, so the row
 is checked against the LEF sizes before any other placement, and the outline grows if it
-does not hold. The lanes fill the south half, below the grad and psum pairs, and the port
-registers and loader line the south edge.
+does not hold. The lanes fill the south half, below the grad and psum pairs, and the loader
+lines the south edge. Every port register stands within 6 um of the south edge, beside its pin
+group, and its buffers and inverters to the pin with it, so that the top's timing of a port
+does not depend on wires inside the partition. Placed freely, registers of the column and load
+ports stood up to 100 um from their pins.
 
 All 493 partition pins are on the south edge, which faces the spine, on M5 and at least four
 tracks (0.192 um) apart. They take about 95 um of the 186 um edge. The partition routes on
@@ -656,7 +661,7 @@ trunk). The spine offers about 1,250 M4 and 940 M6 tracks and the free M6 tracks
 two partition rows about 970 more, so these buses take about half of that capacity. The
 floorplan script sizes the spine for this: half of all partition signal pins (1,972) may
 take two thirds of the M4 and M6 tracks, which needs 81.1 um and with the rows' grid gives a
-spine of 81.27 um and a die of 895.95 x 305.30 um (2.93:1). The rest of the tracks serve the
+spine of 81.27 um and a die of 895.75 x 305.30 um (2.93:1). The rest of the tracks serve the
 cells' own wiring. Two smaller spines failed in global routing. One sized only for the cells
 and the edge pins (24.57 um) overflowed along the spine. One that gave the buses every track
 (54.27 um) still overflowed at the write-back, where the 16 beat slots and their output
@@ -686,6 +691,8 @@ placed top each gate's registers arrived within 10 ps of each other, but the gat
 buffers and left the input registers of the stream 100 ps late for their port budget. So the
 script pads each early gate at its clock pin, and each early leaf of the ungated tree ahead of
 its leaf buffer, with LVT buffers, until every branch's mean lies within 10 ps of the latest.
+A repair buffer that a leaf drives beside its own registers belongs to that leaf's branch,
+since the leaf's pads delay it too.
 The script then compares the mean arrival at the top's registers with the trunk's arrival
 plus the partition's mean insertion, which the partition's slow Liberty view comes with, and adds LVT buffers at
 the root of the earlier side until the two agree within 5 ps.
@@ -741,21 +748,21 @@ Timing ECO
 
 Each level ends with an ECO on its routed database, timed on its own extraction. The SDC is read
 after the parasitics, because its port budgets count from the register nearest the mean clock
-arrival at the time it is read, and sign-off picks that register on its own extraction. The
-flow's SDC bounds scan inputs by the shift cycle, but sign-off's functional mode times a scan
-flop's SI at the core cycle, so the ECO drops that bound. The top
+arrival at the time it is read, and sign-off picks that register on its own extraction. The top
 first balances its clock again. The leaf buffer of a port register clocked more than 40 ps after
 the port registers' mean at SS goes one size up, against the port skew limit of 5% of the period.
 Both levels then buffer ports that meet logic and inputs that miss hold at their registers,
-repair setup and hold, and upsize the drivers of pins within 15 ps of the slew limit. Nets that
+repair setup and hold, and upsize the drivers of pins within 40 ps of the slew limit, since
+routing the changed nets again lengthened some wires by up to about 30 ps of slew. Nets that
 the repair makes or changes lose their extracted parasitics and are estimated from placement,
 since counted as no wire they let the repair read 30 ps better than the routed result. The new
 and resized cells are legalized with every other cell locked, and the nets that they touch lose
 their wires.
 
 The partition's first ECO then takes every other signal net's wires off too, but for the clock
-nets, and keeps its global route, so that its detailed routing works as the detailed routing
-stage does. Routing only the changed nets on the whole database made the router start again from
+nets, and routes them globally afresh, so that its detailed routing works as the detailed routing
+stage does. Global routing of those nets in FastRoute's incremental mode had not ended after 75
+minutes on one run. Routing only the changed nets on the whole database made the router start again from
 every net without clearing what it found: on the top that took 4.6 CPU hours and left 18,718
 markers, and on the partition, rebuilt on a new machine, it left 1,088. Routing every net again
 moves the timing of every path by some picoseconds: on route-12 the repair ended at +10.2 ps and
@@ -1017,8 +1024,9 @@ outlines below stand.
 The frozen netlist gives these outlines (synthesis on the restricted list, floorplan stage).
 The top's die grew from 895.950 x 249.168 um when its spine was sized for the bus wires as well
 (commit d646659), and to 895.95 x 305.30 um when the buses were given two thirds of its tracks
-(commit d79d6e0); its cell count is that of the frozen netlist, before the output register
-became a unit of its own.
+(commit d79d6e0). It is 895.75 um wide since the partition's own netlist came out 0.054 um
+narrower (commit 14e5feb). Its cell count is that of the frozen netlist, before the output
+register became a unit of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1029,15 +1037,15 @@ became a unit of its own.
      - die (um)
      - die area (um2)
    * - wge_partition, at 52% starting utilization
-     - 53,957, 7,942
-     - 213.246 x 106.650
-     - 215.406 x 108.832
-     - 23,443
+     - 54,371, 7,945
+     - 213.192 x 106.650
+     - 215.352 x 108.832
+     - 23,437
    * - wge_top, with eight partitions, 10 um channels
      - 33,962, 10,259
-     - 891.63 x 300.98
-     - 895.95 x 305.30
-     - 273,533
+     - 891.43 x 300.98
+     - 895.75 x 305.30
+     - 273,470
 
 Open points
 -----------

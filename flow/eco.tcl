@@ -198,15 +198,15 @@ proc route_changes {} {
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
-        puts "eco: every other net but the clock nets loses its wires too ($cleared), and keeps its global route"
+        puts "eco: every other net but the clock nets loses its wires too ($cleared)"
     }
     if {$::env(ECO_ROUTE) eq "local"} {
         release_marked $build/reports/${stage_source}_drc.rpt {}
-        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
+        routing_end
         route_locally
         return
     }
-    global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
+    routing_end
     set attempt 0
     while 1 {
         utl::teeStringBegin
@@ -218,13 +218,13 @@ proc route_changes {} {
             puts "FLOW-ERROR: detailed routing of the ECO stopped: $error"
             exit 1
         }
-        global_route -start_incremental
+        routing_begin
         if {$ring > 0} {
             clear_ring 5000
         } else {
             clear_named $output [expr {$attempt * 1000}]
         }
-        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
+        routing_end
     }
     set stream [open $build/reports/${stage_output}_drc.rpt]
     puts "eco: [regexp -all {violation type:} [read $stream]] router markers left"
@@ -388,9 +388,9 @@ proc route_locally {} {
             if {[string match "*DRT-1231*" $output] && $pin_retries < 4} {
                 # A pin without access point: its cell's nets are routed too, and the round again
                 incr pin_retries
-                global_route -start_incremental
+                routing_begin
                 clear_named $output [expr {$pin_retries * 1000}]
-                global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
+                routing_end
                 incr round -1
                 continue
             }
@@ -439,9 +439,9 @@ proc route_locally {} {
         if {[llength $windows]} { set markers [new_markers $source_db $prefix.merged.odb $prefix.windows $prefix.new.rpt] }
         puts "eco: round $round leaves $markers markers in [llength $windows] squares of 20 um around its nets that the ECO's source database did not have"
         if {$round == $::env(ECO_ROUTE_ROUNDS) || !$markers} break
-        global_route -start_incremental
+        routing_begin
         set released [release_marked $prefix.new.rpt $routed]
-        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
+        routing_end
         if {!$released} break
     }
     file copy -force $prefix.new.rpt $build/reports/${stage_output}_drc.rpt
@@ -521,9 +521,31 @@ proc new_markers {source_db database windows new_report} {
     return $count
 }
 
+# Global routing of what changes. With ECO_ROUTE all, every net but the clock nets is routed again,
+# so it is routed globally afresh, with the routing stage's capacity adjustments. On route-16 the
+# incremental global routing of those 57,545 nets (FastRoute's maze rerouting, on one thread) had
+# not ended after 75 minutes.
+proc routing_begin {} {
+    if {$::env(ECO_ROUTE) ne "all"} { global_route -start_incremental }
+}
+proc routing_end {} {
+    global build stage_output
+    if {$::env(ECO_ROUTE) eq "all"} {
+        global_route -congestion_report_file $build/reports/${stage_output}_congestion.rpt -verbose
+    } else {
+        global_route -end_incremental -congestion_report_file $build/reports/${stage_output}_congestion.rpt
+    }
+}
+if {$::env(ECO_ROUTE) eq "all"} {
+    foreach entry $::env(ROUTE_ADJUST) {
+        lassign [split $entry :] layer fraction
+        set_global_routing_layer_adjustment $layer $fraction
+    }
+}
+
 # Timing changes from here on
 snapshot
-global_route -start_incremental
+routing_begin
 
 # Clock balance on the extracted parasitics, with the same steps as at global routing. The tree
 # is balanced on estimates, and on the first extraction of the top (run top-j) its registers came

@@ -80,8 +80,8 @@ wge_partition.PORT_BUFFER := BUFx4_ASAP7_75t_L
 # Port registers clocked more than this (ps) after their mean at SS get a stronger leaf buffer,
 # against sign-off's port skew limit of 55.6 ps
 wge_partition.ECO_PORT_SKEW := 40
-# The ECO's router routes every net again from its global route (ECO_ROUTE all), as the detailed
-# routing stage did. With only the changed nets and those within 1 um and then 5 um of each
+# The ECO routes every net again, globally and then in detail (ECO_ROUTE all), as the routing
+# stages did. With only the changed nets and those within 1 um and then 5 um of each
 # changed cell routed again on the whole database, a rebuild of route-5's flow on a new machine
 # left 1,088 markers after 64 iterations. With the changed nets routed alone and every other net
 # held (ECO_ROUTE local), its first round ended with 11 markers, and the ECO's session, holding
