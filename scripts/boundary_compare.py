@@ -42,7 +42,7 @@ def main():
         for key, values in view.items():
             ours, theirs = values[column], flat[key][column]
             if (abs(ours) > 1e20) != (abs(theirs) > 1e20):
-                print(f"BOUNDARY: {options.label} {check} at {key[0]} constrained in one analysis only")
+                print(f"BOUNDARY: {options.label} {check} at {key[0]} ({key[1]}) constrained in one analysis only")
                 status = 1
                 continue
             if abs(ours) > 1e20:

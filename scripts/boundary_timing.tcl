@@ -45,6 +45,29 @@ foreach name $partitions {
         set net [$pin net]
         if {$net eq "NULL"} continue
         set direction [get_property $pin direction]
+
+        # The partition's own side of the pin: the view's pin, or flat the leaf pins inside on its
+        # net in the same direction, the worst of them. A top pin's slack can come from a path to
+        # another load, which hides the partition's own difference there.
+        set inside {}
+        if {![get_property $pin is_hierarchical]} {
+            set inside [list $pin]
+        } else {
+            set term [$pin term]
+            if {$term eq "NULL" || [$term net] eq "NULL"} { fail "no net inside [get_full_name $pin]" }
+            foreach other [get_pins -quiet -of_objects [$term net]] {
+                if {![get_property $other is_hierarchical] && [get_property $other direction] eq $direction} { lappend inside $other }
+            }
+        }
+        set setup 1e30
+        set hold 1e30
+        foreach other $inside {
+            set setup [expr {min($setup, [get_property $other slack_max])}]
+            set hold [expr {min($hold, [get_property $other slack_min])}]
+        }
+        puts $stream [join [list inside [get_full_name $pin] $direction $setup $hold] "\t"]
+        incr count
+
         foreach other [get_pins -quiet -of_objects $net] {
             if {[get_property $other is_hierarchical]} continue
             if {[string equal -length [string length $name/] $name/ [get_full_name $other]]} continue
