@@ -674,7 +674,7 @@ Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 clk_core and clk_apb enter at the west edge. Each partition builds its own clk_core tree, and
-its registers see the clock a mean of about 257 ps (SS) after its clock pin. Every path
+its registers see the clock a mean of about 246 ps (SS, the slow view's figure) after its clock pin. Every path
 between a partition and the top starts or ends on a partition port register, so the top
 places its own registers at that same mean arrival.
 

@@ -427,3 +427,25 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
      - n/a
      - n/a
      - route-15.rst
+   * - route-17
+     - partition
+     - 8cb4fbc (port registers at their pins, chains ending at their ports, the ECO's global routing afresh), from RTL
+     - GDS, views and a whole sign-off run: SIGNOFF PASS, 27 checks passed (after a first run that failed only on a pending row with nothing left under it)
+     - +14.1 after the ECO's repair; +6.4 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 (router); drc passes
+     - 6,924.9 (sign-off)
+     - route-17.rst
+   * - top-p
+     - top
+     - 8cb4fbc, on route-17's plan views
+     - global routing; the boundary comparison on its estimated parasitics
+     - -36.7 (global route, after repair)
+     - -59.1 (global route)
+     - +9.1 (global route)
+     - 0
+     - n/a
+     - 196,214 (global route, design area with the partitions)
+     - route-17.rst

@@ -2,18 +2,18 @@ name,figure,value
 wge_partition,bench_tile_cycles,16523
 wge_partition,bench_tile_end_ns,18475.4
 wge_partition,bench_tile_start_ns,118.322
-wge_partition,cell_area_um2,6943.04
-wge_partition,core_area_um2,22742.7
-wge_partition,die_area_um2,23443.1
+wge_partition,cell_area_um2,6924.87
+wge_partition,core_area_um2,22736.9
+wge_partition,die_area_um2,23437.2
 wge_partition,excepted_endpoints,0
 wge_partition,exceptions,2
-wge_partition,hold_slack_ns,0.000844
+wge_partition,hold_slack_ns,0.006053
 wge_partition,period_ns,1.111
-wge_partition,power_mw,46.6751
-wge_partition,setup_slack_ns,0.00778
-wge_partition,synth_cells,53951
-wge_partition,timed_endpoints,33924
-wge_partition,wire_length_um,356031
+wge_partition,power_mw,46.6145
+wge_partition,setup_slack_ns,0.006418
+wge_partition,synth_cells,54365
+wge_partition,timed_endpoints,33936
+wge_partition,wire_length_um,351624
 wge_top,bench_tile_cycles,16523
 wge_top,bench_tile_end_ns,18475.4
 wge_top,bench_tile_start_ns,118.322

@@ -8,43 +8,39 @@ for 900 MHz, as eight copies of one hardened partition (`wge_partition`, six SRA
 around a top level (`wge_top`) that parses the inbound stream, broadcasts the gradients,
 moves queued rows from busy partitions to idle ones and sends the results out.
 
-![Routed partition](runs/pictures/wge_partition-route-13.png)
+![Routed partition](runs/pictures/wge_partition-route-17.png)
 
-The signed-off partition (run route-13, flow of commit 6f2bc83, its GDS drawn in KLayout): six SRAMs
-along the north edge in facing pairs, the logic below them, pins on the south edge.
-`runs/pictures/wge_top-top-m-eco.png` shows the top of run top-m-eco after its ECO: eight
-partitions around the 81 um spine, the ingest at the west end, the crossbar at the centre, the
-write-back's slot registers towards the east end.
+The partition of run route-17 (flow of commit 8cb4fbc, its GDS drawn in KLayout): six SRAMs
+along the north edge in facing pairs, the logic below them, pins on the south edge with the
+port registers in a 6 um strip along it. `runs/pictures/wge_top-top-p-groute.png` shows the top
+of run top-p at global routing: eight partitions around the 81 um spine, the ingest at the west
+end, the crossbar at the centre, the write-back's slot registers towards the east end.
 
-**Status: neither level is signed off on the current flow.** The partition was signed off on run
-route-13 (`signoff run signoff/wge_partition.toml --record`, SIGNOFF PASS, 27 checks passed,
-flow of 6f2bc83, runs/route-11.rst). Built again from its RTL on a new machine with the scan
-inputs timed at the core cycle in every stage (run route-15, flow of 8ed51ac), it passed 26 checks
-and missed one: two pins at 327.8 ps against the 320 ps slew limit, after the ECO had rerouted
-every net (setup +7.8 ps, hold +0.8 ps at sign-off). e5f00de widens the ECO's slew guard band to
-40 ps; run route-16, route-15's routing through that ECO, was stopped in the ECO's global
-routing, which had not ended after more than 75 minutes.
+**Status: the partition is signed off; the top is not.** The partition, built from its RTL with
+the current flow (run route-17, flow of 8cb4fbc), passed a whole `signoff run
+signoff/wge_partition.toml --record` (SIGNOFF PASS, 27 checks passed, runs/route-17.rst), with setup +6.4 ps
+and hold +6.1 ps, and the project's scan shift, floorplan, clock and cell-audit checks on its
+final database.
 
-The partition's timing views were wrong at the boundary, which made the top's own timing of a
-partition better than flat timing: `write_timing_model` leaves out the derates, gives each input
-one setup and hold at no slew, and holds one clock-to-output arc for both analyses
-(runs/route-15.rst). The views are now written with derated setup and hold tables of the input's
-and the clock pin's slew (4425654, 8ed51ac), and the top's SDCs derate their early arcs by 0.89.
-`scripts/boundary_timing.sh` compares view-based and flat timing at every top pin on a
-partition's net. On top-o's global routing database (estimated parasitics, route-15's partition)
-the new views read every data input within 3.1 ps of flat timing, where the old ones read the
-inputs 11 to 119 ps better for setup; the check still fails on three groups of outputs
-(xo_wb_row up to 109.5 ps better for setup, xo_col_data up to 10.4 ps, scan_out[3] up to 98.3 ps
-better for hold), which stand in `signoff/pending`.
+The partition's port registers now stand at their pins, which the interface asks for; placed
+freely, some had stood 100 um away, and those were the outputs that the top's views read
+better than flat timing. `scripts/boundary_timing.sh` compares view-based and flat timing at
+every top pin on a partition's net and at the partition's side of each pin. On top-p's global
+routing database (estimated parasitics, route-17's partition) four setup rows at SS and two at
+FF read more than 5 ps better in the views, at most 6.6 ps (xo_sum_data of partition 1, whose
+registers sit up to 30 um from their pins). For hold, 18 rows at SS and 22 at FF do, up to
+53.6 ps: scan_out[3] of every partition, where the two analyses pick different reference
+registers for the top's scan_out budget, and xo_wb_row and xo_wb_index, not traced. The check
+stands in `signoff/pending`.
 
 The top's last whole sign-off run is top-m-eco (runs/route-14.rst), on the old views: SIGNOFF
 FAIL, 21 checks passed. Setup misses by 58.2 ps and hold by 8.1 ps at SS, slew at 61 pins and
 clock slew at 39 register clock pins; lvs finds 94 shorts, the routing check 452 shorts and
 1,757 markers, and drc 12 rules. IR drop (1.15% on VDD, 0.68% on VSS), capacitance, port skew
 and output budgets pass. Every miss stands in `signoff/pending` with top-m-eco's figure. On the
-new views the top has reached global routing (run top-o): -30.6 ps setup, no overflow, and a new
-hold miss of 104.2 ps at in_data into the ingest, whose gated clock branches come out 114 ps
-later than the balance's target. Its detailed routing, ECO and sign-off are the next runs.
+current partition and flow the top has reached global routing (run top-p): -36.7 ps setup
+(partition 7's xi_sum inputs), +9.1 ps hold, no overflow. Its detailed routing, ECO and
+sign-off, and flat timing on them, are the next runs.
 
 ## Targets and results
 
@@ -52,22 +48,22 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.6 ps (whole sign-off run, route-13; earlier +5.8 ps at route-5, -19.2 ps at route-10); top -58.2 ps (whole sign-off run after the ECO), -106.9 ps across the partitions' boundaries in flat timing | runs/route-11.rst, partition route-13 (6f2bc83); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677) |
-| hold at SS and FF | met | partition +5.2 ps (whole sign-off run, route-13); top -8.1 ps at SS (whole sign-off run after the ECO), -15.6 ps across the boundaries in flat timing | runs/route-11.rst, route-13; runs/route-14.rst, top-m-eco |
-| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | new views: every data input within 3.1 ps; 53 setup and 10 hold pins at SS over the tolerance, at xo_wb_row (up to 109.5 ps), xo_col_data (up to 10.4 ps at FF) and scan_out[3] (hold, up to 98.3 ps at FF); the old views 4,365 and 751 | `scripts/boundary_timing.sh` on top-o's global routing (estimated parasitics), route-15's partition; runs/route-15.rst |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.4 ps (whole sign-off run, route-17; +6.6 ps at route-13); top -58.2 ps (whole sign-off run after the ECO, old views), -106.9 ps across the partitions' boundaries in flat timing; -36.7 ps at global routing on the current flow (top-p) | runs/route-17.rst, partition route-17 (8cb4fbc); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677); top-p (8cb4fbc) |
+| hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top -8.1 ps at SS (whole sign-off run after the ECO, old views), -15.6 ps across the boundaries in flat timing; +9.1 ps at global routing (top-p) | runs/route-17.rst; runs/route-14.rst, top-m-eco |
+| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | setup: 4 rows at SS and 2 at FF over the tolerance, at most 6.6 ps (xo_sum_data of partition 1); hold: 18 rows at SS and 22 at FF, up to 53.6 ps (scan_out[3], whose budget's reference register differs between the analyses, xo_wb_row and xo_wb_index); on route-15's partition 53 and 147 setup pins, up to 109.5 ps | `scripts/boundary_timing.sh` on top-p's global routing (estimated parasitics), route-17's partition; runs/route-17.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
-| partition size | about 25,000 cells | 53,951 cells and 7,942 flops synthesized, 57,702 cells routed | route-13 |
+| partition size | about 25,000 cells | 54,371 cells and 7,945 flops synthesized, 57,773 cells routed | route-17 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
-| channels between partitions | at most 12 um | 10.002 um, spine 81.27 um between the partition rows (floorplan log) | top-e, d79d6e0 |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-13) or the top's final database (top-m-eco) | `scripts/audit_cells.py`, route-13 and top-m-eco |
-| SLVT share | at most 35% | partition 0.3% routed (route-13), top 3.4% after the ECO (top-m-eco) | `scripts/audit_cells.py`, route-13 and top-m-eco |
+| channels between partitions | at most 12 um | 10.008 um, spine 81.27 um between the partition rows (floorplan log) | top-p, 8cb4fbc |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-17), the top's global routing database (top-p) or its last final database (top-m-eco) | `scripts/audit_cells.py`, route-17, top-p and top-m-eco |
+| SLVT share | at most 35% | partition 0.3% routed (route-17), top 4.9% at global routing (top-p) and 3.4% after the ECO (top-m-eco) | `scripts/audit_cells.py`, route-17, top-p and top-m-eco |
 | static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 1.15% on VDD and 0.68% on VSS at the bumps (whole sign-off run on top-m-eco, grid of 6563aba) | signoff, route-13; runs/route-14.rst, top-m-eco |
-| partition clock tree | SRAM clock pins on the register tree | mean insertion 294.0 ps at SS, skew 85.1 ps, port registers at most 52.8 ps after the mean | `scripts/clock_report.sh`, route-13 |
+| partition clock tree | SRAM clock pins on the register tree | mean insertion 276.7 ps at SS, skew 62.8 ps, port registers at most 15.7 ps after the mean | `scripts/clock_report.sh`, route-17 |
 | top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 1,012.4 ps at SS with 67.9 ps of skew (the 514 port registers at most 1.1 ps after that mean), the partitions' registers about 995 to 1,006 ps (pins at 739.1 to 750.2 ps plus the view's 255.6 ps) | `scripts/clock_report.sh`, runs/route-14.rst, top-m-eco |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, 71b770c |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; of the two survivors, the load sender's is killed by a unit bench outside sign-off's count and the lane gate's is proved equivalent where its outputs are read (runs/route-10.rst) | `signoff run --only mutants` on b0c33ec's bench; `make unit` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (partition: 930 lines, 342 branches, route-17's sign-off run) | `signoff --only coverage`, 71b770c; route-17 |
+| mutants | 85% of 30, 70% of 20 | partition 26 of 30 and 19 of 20 on route-17's netlist (route-13's draw: 28 of 30, 20 of 20). The five survivors have no test yet (runs/route-17.rst) | `signoff run` on route-17 |
 
 ## Layout of the repository
 
@@ -104,7 +100,7 @@ Debian's `rumur`.
 | `python3 scripts/scan_shift.py LEVEL` | a pattern through every scan chain of the level's netlist, in Verilator |
 | `bash tests/fourstate/run.sh` | four-state Icarus run of the top through reset (`--elaborated` on Yosys's elaboration) |
 | `bash scripts/flat_timing.sh` | both levels' netlists timed flat with each copy's SPEF, by mode and corner |
-| `bash scripts/boundary_timing.sh` | the top timed with the partitions' Liberty views and again flat, compared at every top pin on a partition's net (`make wge_top-estimate` writes the top's netlist and estimated parasitics of its global routing database for it) |
+| `bash scripts/boundary_timing.sh` | the top timed with the partitions' Liberty views and again flat, compared at every top pin on a partition's net and at the partition's own side of each partition pin (`make wge_top-estimate` writes the top's netlist and estimated parasitics of its global routing database for it) |
 | `bash scripts/clock_report.sh LEVEL` | insertion delay and skew per clock, at the port registers and SRAM pins |
 | `bash scripts/netlist_throughput.sh` | the workload bench on the top's netlist with the partitions as RTL |
 | `make model` | the Murphi runs of the steal protocol (about 6 minutes, outside CI) |
@@ -121,3 +117,13 @@ of its inputs' content and reruns only when that key changes.
   patterns and its variable indexes into multi-dimensional packed arrays. It passes on
   Yosys's elaboration of the same RTL (`--elaborated`), which CI runs. A rewrite of those
   constructs, proved equivalent module by module, is the first change after freeze.
+- Five mutants of route-17's partition netlist survive the bench in sign-off's draw, and no
+  test kills them yet: row control's lent work count (bit 13 of value_count inverted,
+  wge_row_control.sv line 228), lane 3's clock gate with its test enable stuck at 1, the run
+  decoder's block_nonempty[7] stuck at 1 (wge_run_decoder.sv line 102), the partial-sum bank's
+  return_waiting[1] stuck at 0 (wge_psum_bank.sv line 117), and bit 3 of the lane array's hold
+  count inverted (wge_lane_array.sv line 38). The check passes (26 of 30 and 19 of 20).
+- Eight valid and credit inputs of the partition are not held at their pins: each goes through
+  an AND2 (the register's synchronous reset) before its flop, and the placement's strip search
+  stops at the first gate. On route-17 xi_wb_credit's register stands 72.6 um from its pin and
+  ld_valid's 28.1 um; the xo_sum strip stands up to 14 um east of its pins.
