@@ -217,16 +217,25 @@ difference is the output budget's reference. scan_out[3] drives the top's scan_o
 whose budget counts from the register nearest the mean clock arrival. The view-based analysis
 picks u_column_path.steal_count[1]_reg at 634.0 ps, while flat timing counts the partitions'
 registers into the mean too and picks partition 7's u_loader.mask_bytes[235]_reg at 679.5 ps.
-It is the same in every partition. The xo_wb_row and xo_wb_index hold differences were not
-traced. ``boundary_timing`` stays in signoff/pending with these figures.
+It is the same in every partition.
+
+xo_wb_row[1] of partition 3 at SS is a fault of the comparison itself. Its rows hold the pin's
+slack_min property, 302.3 ps in the view-based analysis and 248.6 ps flat. ``report_checks
+-path_delay min -through`` that pin finds the same worst path in both, from the port register
+to u_writeback.slot_tag[0][46]_reg, at 168.4 ps in the view-based analysis and 173.3 ps flat,
+so the view reads it 4.9 ps worse, not 53.6 ps better. A pin's slack property is therefore not
+always the worst path through it, and the comparison should take its slacks from the paths
+themselves. The xo_wb_index rows were not traced. ``boundary_timing`` stays in signoff/pending
+with these figures.
 
 Not run, and open
 -----------------
 
 - The top's detailed routing, ECO, final database, views and whole sign-off run on route-17's
   partition, and flat timing on them. The top's pending rows still carry top-m-eco's figures.
-- The boundary comparison on a routed top with extracted parasitics; xo_wb_row and xo_wb_index's
-  hold differences were not traced.
+- The boundary comparison on a routed top with extracted parasitics, and with slacks taken from
+  the worst path through each pin rather than its slack property; xo_wb_index's hold
+  differences were not traced.
 - The eight valid and credit inputs whose registers the strips do not hold, and the xo_sum
   strip's offset from its pins.
 - Tests for the five surviving mutants.

@@ -30,8 +30,9 @@ routing database (estimated parasitics, route-17's partition) four setup rows at
 FF read more than 5 ps better in the views, at most 6.6 ps (xo_sum_data of partition 1, whose
 registers sit up to 30 um from their pins). For hold, 18 rows at SS and 22 at FF do, up to
 53.6 ps: scan_out[3] of every partition, where the two analyses pick different reference
-registers for the top's scan_out budget, and xo_wb_row and xo_wb_index, not traced. The check
-stands in `signoff/pending`.
+registers for the top's scan_out budget, xo_wb_row, where the script's pin slack is not the
+worst path through the pin (the paths themselves read the view 4.9 ps worse), and xo_wb_index,
+not traced. The check stands in `signoff/pending`.
 
 The top's last whole sign-off run is top-m-eco (runs/route-14.rst), on the old views: SIGNOFF
 FAIL, 21 checks passed. Setup misses by 58.2 ps and hold by 8.1 ps at SS, slew at 61 pins and
@@ -50,7 +51,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 |---|---|---|---|
 | clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.4 ps (whole sign-off run, route-17; +6.6 ps at route-13); top -58.2 ps (whole sign-off run after the ECO, old views), -106.9 ps across the partitions' boundaries in flat timing; -36.7 ps at global routing on the current flow (top-p) | runs/route-17.rst, partition route-17 (8cb4fbc); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677); top-p (8cb4fbc) |
 | hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top -8.1 ps at SS (whole sign-off run after the ECO, old views), -15.6 ps across the boundaries in flat timing; +9.1 ps at global routing (top-p) | runs/route-17.rst; runs/route-14.rst, top-m-eco |
-| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | setup: 4 rows at SS and 2 at FF over the tolerance, at most 6.6 ps (xo_sum_data of partition 1); hold: 18 rows at SS and 22 at FF, up to 53.6 ps (scan_out[3], whose budget's reference register differs between the analyses, xo_wb_row and xo_wb_index); on route-15's partition 53 and 147 setup pins, up to 109.5 ps | `scripts/boundary_timing.sh` on top-p's global routing (estimated parasitics), route-17's partition; runs/route-17.rst |
+| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | setup: 4 rows at SS and 2 at FF over the tolerance, at most 6.6 ps (xo_sum_data of partition 1); hold: 18 rows at SS and 22 at FF, up to 53.6 ps (scan_out[3], whose budget's reference register differs between the analyses; xo_wb_row, where the pin's slack property is not its worst path; xo_wb_index, not traced); on route-15's partition 53 and 147 setup pins, up to 109.5 ps | `scripts/boundary_timing.sh` on top-p's global routing (estimated parasitics), route-17's partition; runs/route-17.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 54,371 cells and 7,945 flops synthesized, 57,773 cells routed | route-17 |
@@ -123,6 +124,10 @@ of its inputs' content and reruns only when that key changes.
   decoder's block_nonempty[7] stuck at 1 (wge_run_decoder.sv line 102), the partial-sum bank's
   return_waiting[1] stuck at 0 (wge_psum_bank.sv line 117), and bit 3 of the lane array's hold
   count inverted (wge_lane_array.sv line 38). The check passes (26 of 30 and 19 of 20).
+- `scripts/boundary_timing.sh` takes each pin's slack_min property, which at xo_wb_row[1] of
+  partition 3 (top-p, SS) was not the worst path through the pin: 302.3 and 248.6 ps as
+  properties in the view-based and flat analyses, 168.4 and 173.3 ps by `report_checks
+  -through`. Its hold rows can be wrong in either direction until it takes the paths themselves.
 - Eight valid and credit inputs of the partition are not held at their pins: each goes through
   an AND2 (the register's synchronous reset) before its flop, and the placement's strip search
   stops at the first gate. On route-17 xi_wb_credit's register stands 72.6 um from its pin and
