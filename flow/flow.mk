@@ -257,6 +257,20 @@ audit-selftest: $(LIB_DIR)/manifest.txt
 		|| { echo "audit-selftest: FAIL, the audit failed the good case"; exit 1; }
 	@echo "audit-selftest: PASS, the audit failed every bad case and passed the good one"
 
+# The boundary comparison must pass the good pair and fail a view 12 ps better than flat timing at
+# hold, a path in one analysis only, and a pin that flat timing left unsearched
+BOUNDARY_CASES := tests/cases/boundary
+
+.PHONY: boundary-selftest
+boundary-selftest:
+	@$(PYTHON) scripts/boundary_compare.py $(BOUNDARY_CASES)/view.tsv $(BOUNDARY_CASES)/flat.tsv --tolerance 5 --screen all \
+		> /dev/null || { echo "boundary-selftest: FAIL, the comparison failed the good pair"; exit 1; }
+	@for bad in optimistic one_sided unsearched; do \
+		if $(PYTHON) scripts/boundary_compare.py $(BOUNDARY_CASES)/view.tsv $(BOUNDARY_CASES)/flat_$$bad.tsv --tolerance 5 --screen all \
+			> /dev/null; then echo "boundary-selftest: FAIL, the comparison passed flat_$$bad.tsv"; exit 1; fi; \
+	done
+	@echo "boundary-selftest: PASS, the comparison failed every bad case and passed the good one"
+
 # Floorplan and scan targets of each level, on its placed database or, with CHECK_STAGE=11_final, its routed one
 CHECK_STAGE ?= 6_place
 CHECK_SETTINGS := START_UTILIZATION MAX_UTILIZATION OUTLINE_ASPECT MACRO_ROW MACRO_HALO CHANNEL CHANNEL_MAX REQUIRED_PIN_SIDES PIN_SIDES \

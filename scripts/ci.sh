@@ -26,6 +26,7 @@ step cases make cases-check
 step unit make unit
 step audit-selftest make audit-selftest
 step libs-selftest make libs-selftest
+step boundary-selftest make boundary-selftest
 
 # Function at both levels, with coverage and mutants, and the four-state run
 function_checks() {
@@ -55,4 +56,4 @@ if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(grep -l "^FAIL" build/ci/*.result | xargs -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
