@@ -19,9 +19,12 @@ model:
 cases-check:
 	$(PYTHON) -m model.check_cases
 
+# The proofs and their selftests side by side, nine SymbiYosys runs in all
 unit:
 	bash tests/unit/run.sh
-	bash tests/formal/run.sh && bash tests/formal/run.sh --selftest
+	bash tests/formal/run.sh --selftest > build/formal_selftest.log 2>&1 & selftest=$$!; \
+		bash tests/formal/run.sh; proofs=$$?; wait $$selftest; selftests=$$?; cat build/formal_selftest.log; \
+		[ $$proofs -eq 0 ] && [ $$selftests -eq 0 ]
 
 # The checks that run on every landing
 ci:

@@ -928,6 +928,11 @@ difference. Each case has in.hex (one beat a line, ``{in_last, in_data}``), exp.
      - 434
      - chunk 0 with partition 0's rows empty and every other row full with every mask bit set,
        the other chunks dropped
+   * - leftover
+     - 1
+     - 340
+     - chunk 0 with rows 0 and 1 full, row 2 with two values and every mask bit set, the other
+       rows empty and the other chunks dropped
    * - malformed
      - 2
      - 1,296
@@ -948,15 +953,18 @@ marks the 512th. The runs are:
      - FIGURE tile_cycles, at most 10,000 at 8 lanes and 20,000 below (``+lanes=N`` gives
        the bench the lane count), TILE_CYCLES and exact counters; the activity for power
    * - steal
-     - skewed, small, lopsided, rotating, overlapping, vacant
+     - skewed, small, lopsided, rotating, overlapping, vacant, leftover
      - steals granted and refused (STEALS, REFUSALS nonzero), exact results, and no steal
        with CTRL.steal_en cleared (on the small tile); then the two lopsided tiles, where
        several thieves hold rows of one victim, the two rotating tiles, whose victim
        moves each chunk, and the overlapping tile, where one burst of requests takes
        partition 1's last rows of one chunk and its first rows of the next, so that it reads
-       lent columns of both activation buffers at once; last the vacant tile, with steal_en
+       lent columns of both activation buffers at once; the vacant tile, with steal_en
        set only once partitions 1 to 7 hold their rows, so that partition 0 is the only
-       idle partition while rows are queued and its steals alone make STEALS grow
+       idle partition while rows are queued and its steals alone make STEALS grow; last the
+       leftover tile, with steal_en set while partition 0 runs row 0 and holds row 1, so that
+       the two values of its row 2 are the only work that any sc_work reports, and STEALS
+       must grow by exactly one
    * - backtoback
      - backtoback
      - three tiles with no gap, the all-zero row sent as +0, an empty chunk-0 pass, dropped

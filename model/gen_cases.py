@@ -347,6 +347,21 @@ def vacant():
     return [tile]
 
 
+def leftover():
+    # Partition 0 runs row 0 for about 500 cycles at 6 lanes while row 1 waits in its decoder,
+    # so row 2 with its two values is the only row that partition 0 can lend, and the only
+    # work that any partition can report.
+    generator = random.Random(13)
+    tile = Tile(generator)
+    for sample in range(POSITIONS):
+        tile.masks[sample] = 0xFF
+        for row in (0, 1):
+            tile.activations[sample][row] = generator.choice(FINITE_E4M3)
+    for sample in (9, 22):
+        tile.activations[sample][2] = generator.choice(FINITE_E4M3)
+    return [tile]
+
+
 def malformed():
     generator = random.Random(10)
     tiles = [random_tile(generator, constant(0.1), constant(0.3)) for _ in range(2)]
@@ -409,6 +424,7 @@ CASES = [
     ("overlapping", overlapping, "in chunks 1, 4, 7, 10 and 13 every row of partition 0 and the first 4 to 6 rows of partition 1 full with every mask bit set, in the chunk after each the other rows of partition 1 with two values, the other chunks all-zero (dropped)"),
     ("dense", dense, "chunk 0 with every row full and every mask bit set, the other chunks all-zero (dropped)"),
     ("vacant", vacant, "chunk 0 with partition 0's rows empty and every other row full with every mask bit set, the other chunks all-zero (dropped)"),
+    ("leftover", leftover, "chunk 0 with rows 0 and 1 full, row 2 with two values, the other rows empty and every mask bit set, the other chunks all-zero (dropped)"),
     ("malformed", malformed, "tile 0 with a column of ten words and a column whose positions pass 255 in chunk 0, then a well-formed tile, both 10% density"),
     ("clustered", clustered, "gradient blocks nonzero only for samples 0 to 255, activations 50%"),
     ("small", small, "10% density everywhere"),

@@ -15,6 +15,9 @@ module wge_tb;
   // In the vacant case partition 7 takes its chunk end about 720 cycles after the first beat,
   // and at 6 lanes the other partitions keep queued rows until about 3,400 cycles.
   localparam int VACANT_STEAL_CYCLES = 1200;
+  // In the leftover case partition 0 claims its row 1 about 300 cycles after the first beat
+  // and, at 6 lanes, runs row 0 until about 800 cycles.
+  localparam int LEFTOVER_STEAL_CYCLES = 500;
   localparam logic [255:0] EXP_EMPTY = {8{32'hDEAD_BEEF}};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -770,6 +773,7 @@ module wge_tb;
   task automatic run_steal();
     int tile;
     int target;
+    logic [31:0] data;
     logic [31:0] steals;
     logic [31:0] refusals;
     watchdog_cycles = 90000;
@@ -845,6 +849,31 @@ module wge_tb;
     wait_drain(30000);
     report_tile("vacant", 8);
     expect_steals("vacant", steals);
+
+    // a short row as the only queued work
+    // steal_en rises while partition 0 runs row 0 and holds row 1, so its row 2 of two values
+    // is all that sc_work reports. The scheduler must forward a request to partition 0, which
+    // lends row 2, and no other row can be lent in this tile.
+    load_case("leftover", tile);
+    ctrl_write_taken(32'h0, "CTRL");
+    read_value(ADDR_STEALS, "STEALS", steals);
+    target = slots;
+    fork
+      send_tile(tile, 0);
+      begin
+        wait (slots > target && slot_first_cycle[target] >= 0);
+        while (cycle < slot_first_cycle[target] + LEFTOVER_STEAL_CYCLES)
+          @(posedge clk_core);
+        ctrl_write_taken(32'h1, "CTRL");
+      end
+    join
+    wait_drain(30000);
+    report_tile("leftover", 9);
+    read_value(ADDR_STEALS, "STEALS", data);
+    $display("bench: STEALS %0d after the leftover case", data);
+    if (data != steals + 32'd1)
+      error($sformatf("%0d steals granted on the leftover case, expected the one of row 2", data - steals));
+    check_counters_exact();
   endtask
 
   // STEALS grown over a case, then the counters

@@ -1,16 +1,18 @@
 // Miter of wge_lane_array (LANES = 6, as in the partition) against a copy in which the run
-// script has changed lane 3's clock-gate enable, both fed by one skip unit. Every input comes
-// from a flop on clk, as in the partition, all registers start at zero, and the reset is free.
+// script has changed lane 3's clock gate, its enable or its test enable, both fed by one skip
+// unit. Every input comes from a flop on clk, as in the partition, all registers start at
+// zero, and the reset is free.
 //
 // The partition reads result_sums only in the pass queue and only while result_valid is high,
 // so we compare result_valid in every cycle and lane 3's sum in those cycles. Lane 3's sum does
 // differ in other cycles, which the reach task covers. The other lanes are the same code with
 // the same enable in both copies and are not compared.
 //
-// sby proves this by k-induction with the invariants below. A reset taken while the gate is
-// closed leaves the mutant's lane 3 unreset, and its clock then runs while the original's is
-// stopped, so its accumulator, flags and pipeline may differ until the first step of the next
-// pass reaches the accumulator. clean_age counts the cycles since then.
+// sby proves this by k-induction with the invariants below. With the reset term inverted, a
+// reset taken while the gate is closed leaves the mutant's lane 3 unreset, and its clock then
+// runs while the original's is stopped, so its accumulator, flags and pipeline may differ until
+// the first step of the next pass reaches the accumulator. clean_age counts the cycles since
+// then.
 module wge_lane_gate_miter (
   input  logic                  reset_n_in,
   input  logic                  scan_en_in,
@@ -288,8 +290,11 @@ module wge_lane_gate_miter (
 
 `ifdef WGE_REACH
   // The copies do differ: lane 3's flags, and its sum outside result_valid
+  // With its test enable held at 1 the gate is open in every reset, so the flags agree.
   always_comb begin
+`ifndef WGE_GATE_OPEN
     cover (u_original.g_lane[3].u_lane.nan_flag != u_mutant.g_lane[3].u_lane.nan_flag);
+`endif
     cover (!original_valid && original_sums[3] != mutant_sums[3]);
     cover (original_valid && original_sums[3] != 32'd0);
   end
