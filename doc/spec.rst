@@ -590,7 +590,7 @@ and every flop shifts. The chains are split by clock.
      - 8 (chains 0 to 7)
      - clk_core
      - chain ``p`` passes an eighth of the top's core flops and then partition ``p``'s four
-       chains in series, 9,217 or 9,218 flops
+       chains in series, 9,253 or 9,257 flops
    * - wge_top
      - 1 (chain 8)
      - clk_apb
@@ -600,7 +600,7 @@ Every flop is on a chain, the synchronizers and the SRAM wrappers' flops include
 gates take scan_en as their test enable. No chain ends on the first stage of a synchronizer.
 A chain starts at the flop nearest its scan_in pin and, where it ends on a scan_out port, ends
 at the flop nearest that pin, so that the scan ports are registered at their pins as well.
-A full load of the longest chain takes 9,218 cycles, 92 us at 100 MHz. The chain lengths are
+A full load of the longest chain takes 9,257 cycles, 93 us at 100 MHz. The chain lengths are
 those that the scan shift run traced on the placed databases.
 
 Floorplan and clocking

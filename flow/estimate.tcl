@@ -5,4 +5,6 @@ set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement -spef_file $::env(ESTIMATE_OUT).spef
 report_parasitic_annotation
+source flow/port_nets.tcl
+puts "estimate: [rename_port_named_nets] nets named after a port they no longer reach, renamed"
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(ESTIMATE_OUT).v

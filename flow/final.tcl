@@ -8,17 +8,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_supplies
 
-# A net that kept a port's name after the port moved to a buffer's output would be written as that
-# port's bit in the netlist. In the top, partition 0's last scan output drove a net named
-# scan_out[0] ahead of its port buffers, and the netlist then tied it to the port itself.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[llength [$net getBTerms]] || [$block findBTerm [$net getName]] eq "NULL"} continue
-    $net rename "[regsub -all {[][]} [$net getName] _]internal"
-    incr renamed
-}
-puts "final: $renamed nets named after a port they no longer reach, renamed"
+source flow/port_nets.tcl
+puts "final: [rename_port_named_nets] nets named after a port they no longer reach, renamed"
 
 save 11_final
 write_def $build/11_final.def

@@ -102,7 +102,7 @@ $(call stage,$(1),cts,7_cts,flow/cts.tcl,$(FLOW_BUILD)/$(1)/6_place.odb flow/clo
 $(call stage,$(1),groute,8_groute,flow/groute.tcl,$(FLOW_BUILD)/$(1)/7_cts.odb flow/clock_balance.tcl flow/paths.tcl $($(1).SDC) $(call block_libs,$(1),groute) $(call setting,$(1),groute,BLOCK_CLOCK))
 $(call stage,$(1),droute,9_droute,flow/droute.tcl,$(FLOW_BUILD)/$(1)/8_groute.odb $($(1).SDC) $(call block_libs,$(1),droute))
 $(call stage,$(1),eco,10_eco,flow/eco.tcl,$(FLOW_BUILD)/$(1)/9_droute.odb flow/spef.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_def.py $($(1).SDC) $(call block_libs,$(1),eco) $(call setting,$(1),eco,BLOCK_CLOCK))
-$(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/$($(1).FINAL_SOURCE).odb)
+$(call stage,$(1),final,11_final,flow/final.tcl,$(FLOW_BUILD)/$(1)/$($(1).FINAL_SOURCE).odb flow/port_nets.tcl)
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
@@ -210,7 +210,7 @@ $(foreach name,$(LEVELS),$(if $($(name).PLAN_SOURCE),$(foreach entry,$(VIEW_CORN
 # Netlist and placement-estimated parasitics of the top's global routing database, on which the
 # partitions' views are compared with flat timing before detailed routing (scripts/boundary_timing.sh)
 .PHONY: wge_top-estimate
-wge_top-estimate: $(FLOW_BUILD)/wge_top/8_groute.odb flow/estimate.tcl
+wge_top-estimate: $(FLOW_BUILD)/wge_top/8_groute.odb flow/estimate.tcl flow/port_nets.tcl
 	@mkdir -p $(FLOW_BUILD)/wge_top/estimate
 	@env $(call flow_env,wge_top,groute) ESTIMATE_DB=$< ESTIMATE_OUT=$(FLOW_BUILD)/wge_top/estimate/wge_top \
 		'PHYSICAL_CELLS=$(wge_top.PHYSICAL_CELLS)' $(OPENROAD) flow/estimate.tcl > $(FLOW_BUILD)/wge_top/logs/estimate.log 2>&1 \
