@@ -772,7 +772,6 @@ module wge_tb;
   // skewed work over two tiles
   task automatic run_steal();
     int tile;
-    int target;
     logic [31:0] data;
     logic [31:0] steals;
     logic [31:0] refusals;
@@ -836,16 +835,7 @@ module wge_tb;
     // is idle while rows are queued, and it must steal.
     load_case("vacant", tile);
     ctrl_write_taken(32'h0, "CTRL");
-    target = slots;
-    fork
-      send_tile(tile, 0);
-      begin
-        wait (slots > target && slot_first_cycle[target] >= 0);
-        while (cycle < slot_first_cycle[target] + VACANT_STEAL_CYCLES)
-          @(posedge clk_core);
-        ctrl_write_taken(32'h1, "CTRL");
-      end
-    join
+    send_then_enable_steals(tile, VACANT_STEAL_CYCLES);
     wait_drain(30000);
     report_tile("vacant", 8);
     expect_steals("vacant", steals);
@@ -857,16 +847,7 @@ module wge_tb;
     load_case("leftover", tile);
     ctrl_write_taken(32'h0, "CTRL");
     read_value(ADDR_STEALS, "STEALS", steals);
-    target = slots;
-    fork
-      send_tile(tile, 0);
-      begin
-        wait (slots > target && slot_first_cycle[target] >= 0);
-        while (cycle < slot_first_cycle[target] + LEFTOVER_STEAL_CYCLES)
-          @(posedge clk_core);
-        ctrl_write_taken(32'h1, "CTRL");
-      end
-    join
+    send_then_enable_steals(tile, LEFTOVER_STEAL_CYCLES);
     wait_drain(30000);
     report_tile("leftover", 9);
     read_value(ADDR_STEALS, "STEALS", data);
@@ -874,6 +855,21 @@ module wge_tb;
     if (data != steals + 32'd1)
       error($sformatf("%0d steals granted on the leftover case, expected the one of row 2", data - steals));
     check_counters_exact();
+  endtask
+
+  // A tile sent with steal_en low, set the given number of cycles after its first beat
+  task automatic send_then_enable_steals(input int tile, input int delay);
+    int target;
+    target = slots;
+    fork
+      send_tile(tile, 0);
+      begin
+        wait (slots > target && slot_first_cycle[target] >= 0);
+        while (cycle < slot_first_cycle[target] + delay)
+          @(posedge clk_core);
+        ctrl_write_taken(32'h1, "CTRL");
+      end
+    join
   endtask
 
   // STEALS grown over a case, then the counters
