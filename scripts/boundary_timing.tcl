@@ -73,10 +73,10 @@ foreach name $partitions {
 }
 
 # Setup is the worst slack_max of the receiving pins. Hold is the worst path through the pin,
-# searched pin by pin: slack_min properties read up to 134 ps better than that path
-# (xo_wb_row[1] of partition 3 on top-p, from the required times of clock reconvergence
-# pessimism removal) and up to 304 ps better at scan_out[3] with that removal off. Flat, a search
-# takes about 0.8 s on four threads, so BOUNDARY_HOLD_PINS can list the pins to search there.
+# searched pin by pin: the slack_min property read 134 ps better than that path at xo_wb_row[1]
+# of partition 3 on top-p, from the required times of clock reconvergence pessimism removal.
+# Flat, a search takes about 0.8 s on four threads, so BOUNDARY_HOLD_PINS can list the pins to
+# search there.
 set screened {}
 if {$::env(BOUNDARY_HOLD_PINS) ne ""} {
     set stream [open $::env(BOUNDARY_HOLD_PINS)]
