@@ -441,11 +441,11 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-p
      - top
      - 8cb4fbc, on route-17's plan views
-     - global routing; the boundary comparison on its estimated parasitics
+     - detailed routing, six passes (4 h 53 min); the boundary comparison on its estimated parasitics (again from the paths in route-18.rst)
      - -36.7 (global route, after repair)
      - -59.1 (global route)
      - +9.1 (global route)
      - 0
-     - n/a
+     - 215 markers after pass 5, 213 in one window of the write-back
      - 196,214 (global route, design area with the partitions)
-     - route-17.rst
+     - route-17.rst, route-18.rst
