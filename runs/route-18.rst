@@ -53,6 +53,10 @@ described under the scan shift below, on a loaded machine:
      - 914 pins under 150 ps in the view; 3,014 not searched flat
      - -32.9 to +1.5, mean -4.3
      - none
+   * - SS hold, every pin (second run)
+     - 3,832 pins
+     - -43.2 to +44.7, mean -3.6
+     - 8: scan_out[3] of every partition, +44.7 ps (slacks of 222 to 485 ps)
    * - FF setup
      - 3,832 pins
      - -53.6 to +6.0, mean +0.0
@@ -74,12 +78,16 @@ capture and a view cannot, and scan_out[3] (58 ps for setup) drives the top's sc
 its scan_out port, whose budget counts from the register nearest the mean clock arrival: flat
 timing counts the partitions' 63,560 registers into that mean and picks a later one.
 
-On the first estimate netlist, where each partition's scan_out[3] sat on the port's own net,
-hold at scan_out[3] of partitions 2, 3, 6 and 7 read 44.0 ps better in the views. That
-difference was the netlist's, not the views'; on the mended netlist those hold slacks are 267 to
-485 ps in the views. With the old pin properties the database had 4 setup rows and 18 hold
-rows over the tolerance (runs/route-17.rst).
-
+The second SS run searched every pin flat (``--screen all``, about 70 minutes on three threads
+a session beside the ECO) and so ran the script's default path to its end. Its only hold rows
+over the tolerance are scan_out[3], 44.7 ps better in the views, at slacks of 222 to 485 ps,
+which the screened run had left out; every other pin is within 2.8 ps. That is the same
+reference register as the 58 ps of setup above, seen from the other side, as runs/route-17.rst
+traced at FF: the budget counts from a later register in flat timing, so its setup reads better
+there and its hold worse. On the first estimate netlist, where each partition's scan_out[3]
+also sat on the port's own net, the screened run had found the same 44.0 ps at the four
+partitions whose hold slack was then under 150 ps. With the old pin properties the database
+had 4 setup rows and 18 hold rows over the tolerance (runs/route-17.rst).
 
 The mutants
 -----------
@@ -234,5 +242,5 @@ Not run, and open
   (GPL-0307). The xo_sum offset and the eight inputs stay as listed.
 - The flat timing scripts count the partitions' registers into the mean clock arrival that the
   top's port budgets count from, where sign-off, reading the views, counts the top's own; at
-  scan_out[3] the two readings differ by about 58 ps of setup.
+  scan_out[3] the two readings differ by about 58 ps of setup and 44.7 ps of hold.
 - The bench's ten runs take 36.6 s against its 40 s.

@@ -28,9 +28,11 @@ better than flat timing. `scripts/boundary_timing.sh` compares view-based and fl
 the worst setup and hold path through each partition pin. On top-p's global routing database
 (estimated parasitics, route-17's partition) at SS, two setup pins read more than 5 ps better
 in the views, at most 6.6 ps (xo_sum_data of partition 1, whose registers sit up to 30 um from
-their pins), and no hold pin does among the 914 whose hold slack is under 150 ps in the views.
-At FF one setup pin does, by 6.0 ps, and no hold pin among the 1,402 under 80 ps
-(runs/route-18.rst). The check stands in `signoff/pending`.
+their pins). With every pin searched, the hold of scan_out[3] reads 44.7 ps better in the
+views in every partition, where the two analyses count the top's scan_out budget from
+different reference registers, and every other hold pin is within 2.8 ps. At FF one setup pin
+reads 6.0 ps better, and no hold pin among the 1,402 under 80 ps (runs/route-18.rst). The
+check stands in `signoff/pending`.
 
 The top's last whole sign-off run is top-m-eco (runs/route-14.rst), on the old views: SIGNOFF
 FAIL, 21 checks passed. Setup misses by 58.2 ps and hold by 8.1 ps at SS, slew at 61 pins and
@@ -51,7 +53,7 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 |---|---|---|---|
 | clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.4 ps (whole sign-off run, route-17; +6.6 ps at route-13); top -58.2 ps (whole sign-off run after the ECO, old views), -106.9 ps across the partitions' boundaries in flat timing; -36.7 ps at global routing on the current flow (top-p) | runs/route-17.rst, partition route-17 (8cb4fbc); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677); top-p (8cb4fbc) |
 | hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top -8.1 ps at SS (whole sign-off run after the ECO, old views), -15.6 ps across the boundaries in flat timing; +9.1 ps at global routing (top-p) | runs/route-17.rst; runs/route-14.rst, top-m-eco |
-| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | worst path through each pin, SS: setup 2 of 3,832 pins over the tolerance, at most 6.6 ps (xo_sum_data of partition 1); hold none of the 914 pins under 150 ps in the views (3,014 not searched flat); FF: setup 1 pin, 6.0 ps (the same xo_sum_data[26]), hold none of the 1,402 pins under 80 ps | `scripts/boundary_timing.sh` on top-p's global routing (estimated parasitics), route-17's partition, 04fd60c; runs/route-18.rst |
+| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | worst path through each pin, SS: setup 2 of 3,832 pins over the tolerance, at most 6.6 ps (xo_sum_data of partition 1); hold 8 of 3,832 pins, scan_out[3] at 44.7 ps (its budget's reference register differs between the analyses), every other pin within 2.8 ps; FF: setup 1 pin, 6.0 ps (the same xo_sum_data[26]), hold none of the 1,402 pins under 80 ps | `scripts/boundary_timing.sh` on top-p's global routing (estimated parasitics), route-17's partition, 04fd60c; runs/route-18.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 54,371 cells and 7,945 flops synthesized, 57,773 cells routed | route-17 |
@@ -135,12 +137,11 @@ of its inputs' content and reruns only when that key changes.
 - `scripts/boundary_timing.sh` searches the worst hold path through every partition pin in the
   view-based analysis, but flat timing takes about 0.8 s a search on four threads, so with
   `--screen PS` it searches only the pins whose view-based hold slack is below that figure. On
-  top-p the flat side searched the 914 pins under 150 ps at SS and the 1,402 under 80 ps at FF;
-  the others were not compared for hold.
+  top-p every pin was searched at SS, and at FF only the 1,402 pins under 80 ps.
 - The flat timing scripts count the partitions' registers into the mean clock arrival that the
   top's port budgets count from, where sign-off, reading the views, counts the top's own, so
-  the two read the top's port paths against different reference registers (about 58 ps of
-  setup at scan_out[3] on top-p).
+  the two read the top's port paths against different reference registers (at scan_out[3] on
+  top-p, 58 ps of setup and 44.7 ps of hold).
 - The top's floorplan leaves each partition's last scan output on a net that carries the name
   of the top's scan_out port, and a netlist written straight from the database joins the two.
   Every netlist writer of the project renames that net first (flow/port_nets.tcl); the
