@@ -149,7 +149,9 @@ stage already renamed such nets before writing its netlist (ed9a145), which is w
 databases passed; the estimate netlist and the scan shift's own netlist did not. 04fd60c puts
 the renaming in one proc for all three. The estimate netlist of top-p had the partitions'
 scan_out[3] on the port nets, so the boundary comparison above was made again on the mended
-netlist. With it the scan shift passes:
+netlist. The estimate renamed the nets after writing its SPEF, so in those second runs the eight
+renamed nets (each partition's scan_out[3] to its port buffer, beside the pin) carried no
+parasitics; cde69d0 moves the renaming ahead of the SPEF. With it the scan shift passes:
 
 .. list-table::
    :header-rows: 1
