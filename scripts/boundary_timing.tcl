@@ -29,7 +29,13 @@ if {$::env(BOUNDARY_VIEW) eq ""} {
 report_parasitic_annotation
 
 set ::clock_tree_built 1
-read_sdc constraints/wge_top.func.sdc
+if {$::env(BOUNDARY_VIEW) ne ""} {
+    read_sdc constraints/wge_top.func.sdc
+    foreach key [lsort [array names ::clock_arrival::chosen]] { puts "at_mean_arrival: [string map {, " reference "} $key]" }
+} else {
+    source scripts/top_reference.tcl
+    if {[catch {read_top_sdc constraints/wge_top.func.sdc [file rootname $::env(BOUNDARY_OUT)].sdc} error]} { fail $error }
+}
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
 }

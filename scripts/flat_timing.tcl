@@ -53,7 +53,8 @@ foreach name $partitions {
 # Constraints
 # Sign-off reads the SDC after the tree with clocks propagated and scan_en held by the mode.
 set ::clock_tree_built 1
-read_sdc constraints/wge_top.$mode.sdc
+source scripts/top_reference.tcl
+if {[catch {read_top_sdc constraints/wge_top.$mode.sdc $out/wge_top.$mode.sdc} error]} { fail $error }
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
 }
