@@ -427,10 +427,7 @@ proc route_locally {} {
         puts "eco: round $round routed [dict size $routed] nets, and its router left $router_markers markers"
 
         write_db $prefix.merged.odb
-        set windows [lmap square [dict keys $tiles] {
-            lassign $square column row
-            list [expr {$column * 20000}] [expr {$row * 20000}] [expr {($column + 1) * 20000}] [expr {($row + 1) * 20000}]
-        }]
+        set windows [square_runs [dict keys $tiles] 20000 5]
         set stream [open $prefix.windows w]
         foreach window $windows { puts $stream $window }
         close $stream
@@ -445,6 +442,33 @@ proc route_locally {} {
         if {!$released} break
     }
     file copy -force $prefix.new.rpt $build/reports/${stage_output}_drc.rpt
+}
+
+# Windows for check_drc: the squares of each grid row, joined where they touch into runs of at
+# most the given count. Each window costs check_drc a fixed setup (it reads every guide again),
+# so on top-p's first round 185 squares of 20 um took 25 minutes and runs of three took 60% of
+# the time of their squares.
+proc square_runs {squares tile longest} {
+    set columns {}
+    foreach square $squares {
+        lassign $square column row
+        dict lappend columns $row $column
+    }
+    set windows {}
+    foreach row [lsort -integer [dict keys $columns]] {
+        set first ""
+        foreach column [lsort -integer [dict get $columns $row]] {
+            if {$first ne "" && $column == $last + 1 && $column - $first < $longest} {
+                set last $column
+                continue
+            }
+            if {$first ne ""} { lappend windows [list [expr {$first * $tile}] [expr {$row * $tile}] [expr {($last + 1) * $tile}] [expr {($row + 1) * $tile}]] }
+            set first $column
+            set last $column
+        }
+        lappend windows [list [expr {$first * $tile}] [expr {$row * $tile}] [expr {($last + 1) * $tile}] [expr {($row + 1) * $tile}]]
+    }
+    return $windows
 }
 
 # Squares of a grid (database units) that a net's DEF wiring comes within the margin of. A patch's
@@ -475,26 +499,34 @@ proc wiring_tiles {tokens margin tile} {
     return [dict keys $tiles]
 }
 
-# check_drc's markers on a database in the given windows, in a session of its own: on the whole
-# partition it held 38 GB, which the ECO's session can't keep beside the router, and a window of
-# 20 um held 3.4 GB. It also reports false markers at the edges of its tiles, so only the markers
-# that it does not find in the same windows of the ECO's source database count, written to a
-# report of their own.
-proc check_markers {database windows report} {
-    set failed [catch {exec env ECO_CHECK_DB=$database ECO_CHECK_WINDOWS=$windows ECO_CHECK_REPORT=$report openroad -no_init -no_splash \
-        -threads $::env(THREADS) -exit flow/eco_check.tcl > $report.log 2>@1} error]
+# check_drc's markers on databases in the given windows, each in a session of its own, side by
+# side with the threads shared: on the whole partition it held 38 GB, which the ECO's session
+# can't keep beside the router, and a window of 20 um held 3.4 GB. It also reports false markers
+# at the edges of its tiles, so only the markers that it does not find in the same windows of the
+# ECO's source database count, written to a report of their own.
+proc check_markers {checks windows} {
+    set threads [expr {max(1, $::env(THREADS) / ([llength $checks] / 2))}]
+    set commands {}
+    foreach {database report} $checks {
+        lappend commands "env ECO_CHECK_DB=$database ECO_CHECK_WINDOWS=$windows ECO_CHECK_REPORT=$report THREADS=$threads\
+            openroad -no_init -no_splash -threads $threads -exit flow/eco_check.tcl > $report.log 2>&1 &"
+    }
+    set failed [catch {exec sh -c "[join $commands "\n"]\nwait"} error]
     set stream [open $windows]
     set count [llength [split [string trim [read $stream]] "\n"]]
     close $stream
-    set finished [expr {!$failed && [file exists $report.log] && [string match "*eco_check: $count windows*" [exec cat $report.log]]}]
-    if {!$finished || ![file exists $report]} {
-        puts "FLOW-ERROR: check_drc on [file tail $database] did not finish its $count windows, see $report.log: $error"
-        exit 1
+    set results {}
+    foreach {database report} $checks {
+        set finished [expr {!$failed && [file exists $report.log] && [string match "*eco_check: $count windows*" [exec cat $report.log]]}]
+        if {!$finished || ![file exists $report]} {
+            puts "FLOW-ERROR: check_drc on [file tail $database] did not finish its $count windows, see $report.log: $error"
+            exit 1
+        }
+        set stream [open $report]
+        lappend results [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $stream]]
+        close $stream
     }
-    set stream [open $report]
-    set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $stream]]
-    close $stream
-    return $markers
+    return $results
 }
 
 # A marker that the router itself left on the source database counts even where check_drc finds
@@ -505,14 +537,15 @@ proc new_markers {source_db database windows new_report} {
     set real {}
     foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} [read $stream]] { dict set real [regsub {srcs:[^\n]*} $marker {}] 1 }
     close $stream
+    lassign [check_markers [list $source_db $new_report.source $database $new_report.merged] $windows] source_markers merged_markers
     set before {}
-    foreach marker [check_markers $source_db $windows $new_report.source] {
+    foreach marker $source_markers {
         set key [regsub {srcs:[^\n]*} $marker {}]
         if {![dict exists $real $key]} { dict set before $key 1 }
     }
     set stream [open $new_report w]
     set count 0
-    foreach marker [check_markers $database $windows $new_report.merged] {
+    foreach marker $merged_markers {
         if {[dict exists $before [regsub {srcs:[^\n]*} $marker {}]]} continue
         puts $stream $marker
         incr count

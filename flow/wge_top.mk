@@ -115,7 +115,11 @@ wge_top.ROUTE_ADJUST := M2:0.5 M3:0.35 M4:0.2 M5:0.2 M6:0.1 M7:0.1
 # In top-i each pass took 26 to 53 minutes and six passes left 535 markers, after which the count
 # fell by about 30 a pass.
 wge_top.DROUTE_PASSES := 5
-wge_top.DROUTE_ITERATIONS := 20
+# Each of the ECO's routing rounds stops after iteration 7. On top-p its first round gained
+# little after that (120 markers after iteration 7, 130 after 20), and in its second round the
+# router's stubborn-tiles pass that followed iteration 7 grew to 40 GB and was killed. The next
+# round routes the nets of the markers that are left.
+wge_top.DROUTE_ITERATIONS := 7
 
 # ECO on extracted parasitics: setup margin (ps) for the few picoseconds by which sign-off's own
 # extraction reads worse than the flow's, and the buffer that a port meeting logic gets
@@ -130,7 +134,7 @@ wge_top.ECO_CLEAR_RING := 0
 # whole database the router starts again from every net: on top-j-eco its iterations 0 and 1 took
 # 40 minutes each and left 18,718 and 3,079 markers.
 wge_top.ECO_ROUTE := local
-wge_top.ECO_ROUTE_ROUNDS := 3
+wge_top.ECO_ROUTE_ROUNDS := 4
 
 # Final database: filler after routing; physical cells stay out of the netlist
 wge_top.FINAL_SOURCE := 10_eco
