@@ -12,38 +12,37 @@ moves queued rows from busy partitions to idle ones and sends the results out.
 
 The partition of run route-17 (flow of commit 8cb4fbc, its GDS drawn in KLayout): six SRAMs
 along the north edge in facing pairs, the logic below them, pins on the south edge with the
-port registers in a 6 um strip along it. `runs/pictures/wge_top-top-p-groute.png` shows the top
-of run top-p at global routing: eight partitions around the 81 um spine, the ingest at the west
+port registers in a 6 um strip along it. `runs/pictures/wge_top-top-p-eco.png` shows the top's
+final database of run top-p-eco: eight partitions around the 81 um spine, the ingest at the west
 end, the crossbar at the centre, the write-back's slot registers towards the east end.
 
 **Status: the partition is signed off; the top is not.** The partition, built from its RTL with
 the current flow (run route-17, flow of 8cb4fbc), passed a whole `signoff run
-signoff/wge_partition.toml --record` (SIGNOFF PASS, 27 checks passed, runs/route-17.rst), with setup +6.4 ps
-and hold +6.1 ps, and the project's scan shift, floorplan, clock and cell-audit checks on its
-final database.
+signoff/wge_partition.toml --record` (SIGNOFF PASS, 27 checks passed, runs/route-17.rst, and
+again on its rewritten GDS, runs/route-19.rst), with setup +6.4 ps and hold +6.1 ps, and the
+project's scan shift, floorplan, clock and cell-audit checks on its final database.
 
-The partition's port registers now stand at their pins, which the interface asks for; placed
-freely, some had stood 100 um away, and those were the outputs that the top's views read
-better than flat timing. `scripts/boundary_timing.sh` compares view-based and flat timing by
-the worst setup and hold path through each partition pin. On top-p's global routing database
-(estimated parasitics, route-17's partition) at SS, two setup pins read more than 5 ps better
-in the views, at most 6.6 ps (xo_sum_data of partition 1, whose registers sit up to 30 um from
-their pins). With every pin searched, the hold of scan_out[3] reads 44.7 ps better in the
-views in every partition, where the two analyses count the top's scan_out budget from
-different reference registers, and every other hold pin is within 2.8 ps. At FF one setup pin
-reads 6.0 ps better, and no hold pin among the 1,402 under 80 ps (runs/route-18.rst). The
-check stands in `signoff/pending`.
+The top's own timing of a partition is compared with flat timing by
+`scripts/boundary_timing.sh`, by the worst setup and hold path through each partition pin, with
+flat timing counting the top's port budgets from the top's own registers as sign-off does. On
+top-p-eco's final database (extracted parasitics, route-17's views) at SS, with every pin
+searched, no pin reads more than 4.6 ps of setup or 2.5 ps of hold better in the views than
+flat (tolerance 5 ps); at FF no setup pin more than 3.7 ps and no hold pin among the 1,346
+under 80 ps more than 0.0 ps. On top-p's routed database before its ECO,
+xo_sum_data[26] of partition 1 read 8.7 ps (SS) and 6.8 ps (FF) better in the views: a weak
+port driver whose wire's slew the view can't carry (runs/route-19.rst). The check stands in
+`signoff/pending`.
 
-The top's last whole sign-off run is top-m-eco (runs/route-14.rst), on the old views: SIGNOFF
-FAIL, 21 checks passed. Setup misses by 58.2 ps and hold by 8.1 ps at SS, slew at 61 pins and
-clock slew at 39 register clock pins; lvs finds 94 shorts, the routing check 452 shorts and
-1,757 markers, and drc 12 rules. IR drop (1.15% on VDD, 0.68% on VSS), capacitance, port skew
-and output budgets pass. Every miss stands in `signoff/pending` with top-m-eco's figure. On the
-current partition and flow the top (run top-p) has been routed in detail: -36.7 ps setup
-(partition 7's xi_sum inputs) and +9.1 ps hold at global routing, no overflow, and 215 router
-markers after six passes (top-m: 1,350), 213 of them in one pile of the clock balance's pad
-buffers in the write-back (runs/route-18.rst). Its ECO, final database, sign-off and flat
-timing are the next runs.
+The top (run top-p-eco: top-p routed on route-17's plan views, then its ECO on the final views)
+is not signed off. Flat timing reads setup -27.9 ps at SS (32 endpoints, inside the
+write-back; -23.8 ps across the boundary into partition 7) and meets hold in both modes at SS
+(+2.6 ps) and FF (+0.8 ps); top-m-eco had read -106.9 and -15.6 ps. Its whole sign-off run had
+not ended at this landing; of the checks that had, slack fails on the same -27.9 ps setup path
+(24 endpoints, hold met), electrical on slew at 39 pins (15 leaf clock buffers on one net driven
+from 90 um away, up to 410.7 ps), clocks on clock slew at 11 register pins (123.0 ps at TT), and
+lvs on 23 shorts left by the ECO's routing, whose four local rounds left 659 new markers,
+mostly corner spacing against held wires (runs/route-19.rst). Every miss stands in
+`signoff/pending`; the rows of routing and drc keep top-m-eco's figures until the run ends.
 
 ## Targets and results
 
@@ -51,18 +50,18 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.4 ps (whole sign-off run, route-17; +6.6 ps at route-13); top -58.2 ps (whole sign-off run after the ECO, old views), -106.9 ps across the partitions' boundaries in flat timing; -36.7 ps at global routing on the current flow (top-p) | runs/route-17.rst, partition route-17 (8cb4fbc); runs/route-14.rst, top top-m-eco (36089b6, ECO at 57f2677); top-p (8cb4fbc) |
-| hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top -8.1 ps at SS (whole sign-off run after the ECO, old views), -15.6 ps across the boundaries in flat timing; +9.1 ps at global routing (top-p) | runs/route-17.rst; runs/route-14.rst, top-m-eco |
-| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | worst path through each pin, SS: setup 2 of 3,832 pins over the tolerance, at most 6.6 ps (xo_sum_data of partition 1); hold 8 of 3,832 pins, scan_out[3] at 44.7 ps (its budget's reference register differs between the analyses), every other pin within 2.8 ps; FF: setup 1 pin, 6.0 ps (the same xo_sum_data[26]), hold none of the 1,402 pins under 80 ps | `scripts/boundary_timing.sh` on top-p's global routing (estimated parasitics), route-17's partition, 04fd60c; runs/route-18.rst |
+| clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.4 ps (whole sign-off run, route-17, and again on its rewritten GDS); top -27.9 ps (sign-off's slack check after the ECO, on the final views, 24 endpoints, inside the write-back), the same in flat timing, -23.8 ps across the partitions' boundaries | runs/route-17.rst, partition route-17 (8cb4fbc); runs/route-19.rst, top top-p-eco (top-p of 8cb4fbc, ECO at 87423aa, flat timing at e95f93f) |
+| hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top met in sign-off's slack check after the ECO, flat timing +2.6 ps at SS and +0.8 ps at FF | runs/route-17.rst; runs/route-19.rst, top-p-eco |
+| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | worst path through each pin on top-p-eco's final database: SS setup at most +4.6 ps and hold at most +2.5 ps over 3,832 pins, every pin searched; FF setup at most +3.7 ps, hold at most +0.0 ps over the 1,346 pins under 80 ps; on top-p before its ECO, xo_sum_data[26] of partition 1 +8.7 ps (SS) and +6.8 ps (FF) | `scripts/boundary_timing.sh` at e95f93f, route-17's final views; runs/route-19.rst |
 | throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 54,371 cells and 7,945 flops synthesized, 57,773 cells routed | route-17 |
-| top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers) | top-e |
+| top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers), 59,209 in top-p-eco's final database | top-e; `scripts/audit_cells.py`, top-p-eco |
 | partition starting utilization | 52% | 52% by construction, 57% after the tree and repair | route-1 |
 | channels between partitions | at most 12 um | 10.008 um, spine 81.27 um between the partition rows (floorplan log) | top-p, 8cb4fbc |
-| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-17), the top's global routing database (top-p) or its last final database (top-m-eco) | `scripts/audit_cells.py`, route-17, top-p and top-m-eco |
-| SLVT share | at most 35% | partition 0.3% routed (route-17), top 4.9% at global routing (top-p) and 3.4% after the ECO (top-m-eco) | `scripts/audit_cells.py`, route-17, top-p and top-m-eco |
-| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 1.15% on VDD and 0.68% on VSS at the bumps (whole sign-off run on top-m-eco, grid of 6563aba) | signoff, route-13; runs/route-14.rst, top-m-eco |
+| withdrawn cells | none at either level | none in either netlist, the placed databases, the routed partition (route-17) or the top's final database (top-p-eco) | `scripts/audit_cells.py`, route-17 and top-p-eco |
+| SLVT share | at most 35% | partition 0.3% routed (route-17), top 4.9% after the ECO (top-p-eco) | `scripts/audit_cells.py`, route-17 and top-p-eco |
+| static IR drop | 1.0% partition, 1.5% top | partition passes (ideal supplies at its M6 pins); top 0.85% on VDD and 1.09% on VSS at the bumps (sign-off's ir check on top-p-eco, grid of 6563aba) | signoff, route-13; runs/route-19.rst, top-p-eco |
 | partition clock tree | SRAM clock pins on the register tree | mean insertion 276.7 ps at SS, skew 62.8 ps, port registers at most 15.7 ps after the mean | `scripts/clock_report.sh`, route-17 |
 | top clock tree | balanced to the partitions' registers | balanced again on extraction in the ECO: the top's registers average 1,012.4 ps at SS with 67.9 ps of skew (the 514 port registers at most 1.1 ps after that mean), the partitions' registers about 995 to 1,006 ps (pins at 739.1 to 750.2 ps plus the view's 255.6 ps) | `scripts/clock_report.sh`, runs/route-14.rst, top-m-eco |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (partition: 930 lines, 342 branches, route-17's sign-off run) | `signoff --only coverage`, 71b770c; route-17 |
@@ -137,11 +136,8 @@ of its inputs' content and reruns only when that key changes.
 - `scripts/boundary_timing.sh` searches the worst hold path through every partition pin in the
   view-based analysis, but flat timing takes about 0.8 s a search on four threads, so with
   `--screen PS` it searches only the pins whose view-based hold slack is below that figure. On
-  top-p every pin was searched at SS, and at FF only the 1,402 pins under 80 ps.
-- The flat timing scripts count the partitions' registers into the mean clock arrival that the
-  top's port budgets count from, where sign-off, reading the views, counts the top's own, so
-  the two read the top's port paths against different reference registers (at scan_out[3] on
-  top-p, 58 ps of setup and 44.7 ps of hold).
+  top-p-eco every pin was searched at SS, and at FF only the 1,346 pins under 80 ps (on top-p's
+  routed database before the ECO, every pin at both corners).
 - The top's floorplan leaves each partition's last scan output on a net that carries the name
   of the top's scan_out port, and a netlist written straight from the database joins the two.
   Every netlist writer of the project renames that net first (flow/port_nets.tcl); the
