@@ -452,11 +452,11 @@ sign-off command's slack on extracted parasitics, and the router's markers as DR
    * - top-p-eco
      - top
      - top-p's detailed routing; ECO at 87423aa on route-17's final views (four local routing rounds), final stage and views; flat timing and boundary comparison at e95f93f
-     - ECO, GDS, views, flat timing, the boundary comparison and a whole sign-off run (not ended at the landing: slack, electrical, clocks and lvs failed, 18 checks passed)
+     - ECO, GDS, views, flat timing, the boundary comparison and a whole sign-off run: FAIL, 23 checks passed; slack, electrical, clocks, routing, drc and lvs fail
      - -27.9 (sign-off and flat timing, func SS, 24 endpoints); +6.9 after the ECO's repair, before its routing
      - -158.2 (sign-off)
-     - met (sign-off); flat +2.6 at SS, +0.8 at FF
+     - +0.3 (sign-off); flat +2.6 at SS, +0.8 at FF
      - n/a
-     - 659 new markers after the ECO's fourth round (router 77); lvs 23 shorts
+     - 659 new markers after the ECO's fourth round (router 77); sign-off: 590 routing markers, 35 shorts, lvs 23 shorts, drc 5 rules
      - 59,209 cells (audit)
      - route-19.rst

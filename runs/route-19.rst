@@ -172,18 +172,23 @@ The boundary comparison on the final netlist and extracted SPEF, with route-17's
      - 1,346 pins under 80 ps in the view; 2,582 not searched flat
      - -20.1 to +0.0, mean -2.7
      - none
+   * - FF hold, every pin (second run)
+     - 3,832 pins
+     - -26.3 to +0.8, mean -2.9
+     - none
 
-Both corners pass the script's 5 ps tolerance. At SS the worst setup pin is partition 7's
-xi_sum_data[12], -23.8 ps flat and -20.5 ps in the views, and the worst hold pin partition 6's
-xo_wb_data[17], +8.8 ps flat and +3.7 ps in the views; at FF the worst hold pin is its
-xo_wb_data[19], +2.7 ps flat and +0.3 ps in the views. xo_sum_data[26] of partition 1 now reads 4.2 ps better in the view: the ECO changed the
-hold buffer at its pin. The view-based analysis reads setup and hold at the pins about as flat
+Both corners pass the script's 5 ps tolerance with every pin searched flat (the FF run with
+every pin ended after the screened one, which this table keeps). At SS the worst setup pin is
+partition 7's xi_sum_data[12], -23.8 ps flat and -20.5 ps in the views, and the worst hold pin
+partition 6's xo_wb_data[17], +8.8 ps flat and +3.7 ps in the views; at FF the worst hold pin
+is its xo_wb_data[19], +2.7 ps flat and +0.3 ps in the views. xo_sum_data[26] of partition 1
+now reads 4.2 ps better in the view; its path was not traced again. The view-based analysis reads setup and hold at the pins about as flat
 timing does, and where the two differ by more than a few picoseconds it is the view that is
 pessimistic (the scan links between a partition's own chains, whose common clock path flat
 timing credits).
 
 ``signoff run signoff/wge_top.toml -j 6 --record`` on top-p-eco, with route-17's partition run
-repeated first (below), started at 16:37. At this landing these checks had ended::
+repeated first (below), ran from 16:37 to 18:45; drc ended last, at 6,406 s::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -224,17 +229,49 @@ repeated first (below), started at 16:37. At this landing these checks had ended
     PASS  exceptions   3 of 3 items passed, 3159 s
     PASS  sdc          21 of 21 items passed, 3159 s
     PASS  ir           2 of 2 items passed, 3841 s
+    OPEN  routing      4 of 26 items passed, 5546 s
+            fail rules/Corner_Spacing/M2: 113 in build/signoff/wge_top/routing/violations.txt: _11131_ and _11351_ at 69.390 141.651 um, _11...
+            fail rules/Corner_Spacing/M3: 390 in build/signoff/wge_top/routing/violations.txt: _11509_ and _5063_ at 355.203 179.880 um, _11...
+            fail rules/Corner_Spacing/M4: 10 in build/signoff/wge_top/routing/violations.txt: _13581_ and clknet_epad_366 at 668.803 144.564...
+            fail rules/Corner_Spacing/M5: 4 in build/signoff/wge_top/routing/violations.txt: _13986_ and net4611 at 709.524 140.917 um, _177...
+            fail rules/Corner_Spacing/M6: 1 in build/signoff/wge_top/routing/violations.txt: _13840_ and net16581 at 655.597 148.592 um
+            fail rules/Lef58CutSpacingTable/V3: 1 in build/signoff/wge_top/routing/violations.txt: net5885 at 666.837 151.620 um
+            fail rules/Lef58CutSpacingTable/V4: 1 in build/signoff/wge_top/routing/violations.txt: clknet_0_u_writeback.g_partition[3].g_slo...
+            fail rules/Lef58EolKeepOut/M2: 12 in build/signoff/wge_top/routing/violations.txt: _18217_ and _28794_ at 668.790 144.864 um, _1...
+            fail rules/Lef58EolKeepOut/M3: 6 in build/signoff/wge_top/routing/violations.txt: _21315_ and u_writeback.far_data[75] at 668.26...
+            fail rules/Lef58EolKeepOut/M4: 3 in build/signoff/wge_top/routing/violations.txt: clknet_0_u_writeback.g_partition[6].g_slot[0]....
+            fail rules/Lef58SpacingEndOfLine/M2: 2 in build/signoff/wge_top/routing/violations.txt: _18217_ and _28794_ at 668.790 144.873 u...
+            fail rules/Lef58SpacingEndOfLine/M3: 2 in build/signoff/wge_top/routing/violations.txt: _21315_ and u_writeback.far_data[75] at ...
+            and 10 more in report.json
+    OPEN  drc          3 of 8 items passed, 6406 s
+            fail rule/M2.S.6: 111 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (668.58, 152.99) in wge_top, (371.30, 168.92) in wge_top, (419.90...
+            fail rule/M3.S.6: 388 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (667.36, 152.18) in wge_top, (669.30, 148.98) in wge_top, (676.65...
+            fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (667.67, 146.46) in wge_top, (667.68, 146.46) in wge_top; stock blocks have none
+            fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (356.26, 166.34) in wge_top, (356.39, 166.34) in wge_top; stock blocks have none
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (667.36, 151.09) in wge_top; stock blocks have none
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
 
-Hold had nothing left under its pending row, which is removed. The static drop at the bumps is
-0.85% on VDD and 1.09% on VSS (top-m-eco: 1.15% and 0.68%).
+    SIGNOFF FAIL wge_top (not signed off): 23 passed; failed: slack; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold had nothing left under its pending row, which is removed; the recorded hold slack is
++0.3 ps. The static drop at the bumps is 0.85% on VDD and 1.09% on VSS (top-m-eco: 1.15% and
+0.68%). Every one of the routing check's 590 markers lies inside the windows that the ECO's
+routing rounds checked. drc's corner-to-corner spacings on M2 and M3 (111 and 388, 499 of its
+504 markers) match the routing check's corner spacings there (113 and 390) in number. levels passes on the partition's repeated run, and
+goals on the bench's 16,523 cycles.
 
 The setup miss is the same path as flat timing's, to the picosecond. The 15 worst slew pins are
 the inputs of the leaf buffers clkbuf_leaf_4 to clkbuf_leaf_18 of clk_core, which stand in the
 write-back at x 664 to 675 um, y 145.8 to 154.2 um, on one net (net14432) driven by wire14432, a
-BUFx12f at x 580 um: 90 um of wire and 15 BUFx8 inputs, 410.7 ps at SS. The 11 register clock
-pins over the clock slew limit lie below them. The tree's repair placed the buffer there at the
-tree stage; the ECO's repair leaves clock nets alone. Moving that buffer to its loads, or a second
-one beside them, is for the next run of the tree or the ECO.
+BUFx12f at x 580 um: 90 um of wire and 15 BUFx8 inputs, 410.7 ps at SS. The tree's repair
+placed that buffer at the tree stage, and the ECO did not change it. Moving it to its loads, or
+a second one beside them, is for the next run of the tree or the ECO. The 11 register clock
+pins over the clock slew limit were not all traced; the worst,
+u_writeback.g_output[0].u_output.q[55]_reg/CLK, hangs on clkbuf_split_31, which the ECO's pad
+buffer clkbuf_epad_509 drives.
 
 The partition's whole run again
 -------------------------------
@@ -243,18 +280,18 @@ The top's levels check needs the partition to have passed a whole run on the GDS
 Route-18 rewrote the partition's final database and views with the new netlist renaming (the
 database, netlist and Liberty views the same byte for byte, the GDS only in its date), so
 ``signoff run signoff/wge_partition.toml --record -j 4`` ran again: SIGNOFF PASS, 27 checks
-passed, the same 15 figures as route-17 (setup +6.4 ps, hold +6.1 ps), in 33 minutes.
+passed, the same 15 figures as route-17 (setup +6.4 ps, hold +6.1 ps); its last check ended at
+1,952 s.
 
 Not run, and open
 -----------------
 
-- The top's whole sign-off run had not ended at this landing (routing, drc, levels, goals and
-  record were still running), so the pending rows of routing and drc keep top-m-eco's figures.
 - The ECO's local routing leaves 659 new markers after four rounds, four in five of them corner
   spacing against held nets. The same rounds, or the whole-die router (about an hour an
   iteration on the top), are the choices for the next ECO.
-- net14432's slew (above), and the clock balance's pad pile in the write-back, where most of the
-  router's and the ECO's markers lie.
+- net14432's slew and the clock slew at 11 register pins (above), and the clock balance's pad
+  pile in the write-back, where 213 of the detailed routing's 215 markers lay.
+- The plan views were compared at SS only, with the screen at 150 ps; FF was not run on them.
 - The partition's output drivers and strips: xo_sum_data[26] of partition 1 is driven by an
   INVx1 through up to 30 um of wire.
 - The plan views' xo_req (10.4 to 12.8 ps better than flat), not traced.

@@ -17,16 +17,16 @@ wge_partition,wire_length_um,351624
 wge_top,bench_tile_cycles,16523
 wge_top,bench_tile_end_ns,18475.4
 wge_top,bench_tile_start_ns,118.322
-wge_top,cell_area_um2,8564.9
-wge_top,core_area_um2,268174
-wge_top,die_area_um2,273530
+wge_top,cell_area_um2,8680.38
+wge_top,core_area_um2,268125
+wge_top,die_area_um2,273470
 wge_top,excepted_endpoints,292
 wge_top,exceptions,18
-wge_top,hold_slack_ns,-0.008107
+wge_top,hold_slack_ns,0.000349
 wge_top,max_delays_ns,11.111
 wge_top,period_ns,1.111
-wge_top,power_mw,386.841
-wge_top,setup_slack_ns,-0.058237
+wge_top,power_mw,388.125
+wge_top,setup_slack_ns,-0.027854
 wge_top,synth_cells,36469
 wge_top,timed_endpoints,46740
-wge_top,wire_length_um,1.55042e+06
+wge_top,wire_length_um,1.5386e+06

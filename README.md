@@ -27,8 +27,9 @@ The top's own timing of a partition is compared with flat timing by
 flat timing counting the top's port budgets from the top's own registers as sign-off does. On
 top-p-eco's final database (extracted parasitics, route-17's views) at SS, with every pin
 searched, no pin reads more than 4.6 ps of setup or 2.5 ps of hold better in the views than
-flat (tolerance 5 ps); at FF no setup pin more than 3.7 ps and no hold pin among the 1,346
-under 80 ps more than 0.0 ps. On top-p's routed database before its ECO,
+flat (tolerance 5 ps), and at FF none more than 3.7 ps of setup or 0.8 ps of hold. Route-17's
+plan views, on which the top is placed and routed, read xo_req of every partition 10.4 to
+12.8 ps better than flat at SS (cause not traced). On top-p's routed database before its ECO,
 xo_sum_data[26] of partition 1 read 8.7 ps (SS) and 6.8 ps (FF) better in the views: a weak
 port driver whose wire's slew the view can't carry (runs/route-19.rst). The check stands in
 `signoff/pending`.
@@ -36,13 +37,15 @@ port driver whose wire's slew the view can't carry (runs/route-19.rst). The chec
 The top (run top-p-eco: top-p routed on route-17's plan views, then its ECO on the final views)
 is not signed off. Flat timing reads setup -27.9 ps at SS (32 endpoints, inside the
 write-back; -23.8 ps across the boundary into partition 7) and meets hold in both modes at SS
-(+2.6 ps) and FF (+0.8 ps); top-m-eco had read -106.9 and -15.6 ps. Its whole sign-off run had
-not ended at this landing; of the checks that had, slack fails on the same -27.9 ps setup path
-(24 endpoints, hold met), electrical on slew at 39 pins (15 leaf clock buffers on one net driven
-from 90 um away, up to 410.7 ps), clocks on clock slew at 11 register pins (123.0 ps at TT), and
-lvs on 23 shorts left by the ECO's routing, whose four local rounds left 659 new markers,
-mostly corner spacing against held wires (runs/route-19.rst). Every miss stands in
-`signoff/pending`; the rows of routing and drc keep top-m-eco's figures until the run ends.
+(+2.6 ps) and FF (+0.8 ps); top-m-eco had read -106.9 and -15.6 ps. Its whole sign-off run
+gives SIGNOFF FAIL with 23 checks passed. Slack fails on the same -27.9 ps setup path (24
+endpoints; hold +0.3 ps), electrical on slew at 39 pins (15 leaf clock buffers on one net driven
+from 90 um away, up to 410.7 ps), and clocks on clock slew at 11 register pins (123.0 ps at TT).
+The ECO's four local routing rounds left 659 new markers, mostly corner spacing against held
+wires. Routing fails on 590 markers, every one inside the windows that those rounds checked,
+and 35 shorts, drc on 5 rules (499 of 504 markers corner-to-corner spacing) and lvs on 23
+shorts; IR drop, levels and goals pass (runs/route-19.rst). Every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -51,9 +54,9 @@ Figures from the runs named; `runs/README.rst` holds the table of runs.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clk_core 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps | WNS >= 0 at sign-off | partition +6.4 ps (whole sign-off run, route-17, and again on its rewritten GDS); top -27.9 ps (sign-off's slack check after the ECO, on the final views, 24 endpoints, inside the write-back), the same in flat timing, -23.8 ps across the partitions' boundaries | runs/route-17.rst, partition route-17 (8cb4fbc); runs/route-19.rst, top top-p-eco (top-p of 8cb4fbc, ECO at 87423aa, flat timing at e95f93f) |
-| hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top met in sign-off's slack check after the ECO, flat timing +2.6 ps at SS and +0.8 ps at FF | runs/route-17.rst; runs/route-19.rst, top-p-eco |
-| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | worst path through each pin on top-p-eco's final database: SS setup at most +4.6 ps and hold at most +2.5 ps over 3,832 pins, every pin searched; FF setup at most +3.7 ps, hold at most +0.0 ps over the 1,346 pins under 80 ps; on top-p before its ECO, xo_sum_data[26] of partition 1 +8.7 ps (SS) and +6.8 ps (FF) | `scripts/boundary_timing.sh` at e95f93f, route-17's final views; runs/route-19.rst |
-| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-m-eco) | bench workload; `scripts/netlist_throughput.sh` on top-m-eco's final netlist |
+| hold at SS and FF | met | partition +6.1 ps (whole sign-off run, route-17); top +0.3 ps in sign-off (whole run after the ECO), flat timing +2.6 ps at SS and +0.8 ps at FF | runs/route-17.rst; runs/route-19.rst, top-p-eco |
+| the top's timing of a partition | not better than flat timing at the partition's pins (5 ps tolerance) | worst path through each pin on top-p-eco's final database: SS setup at most +4.6 ps and hold at most +2.5 ps over 3,832 pins, every pin searched; FF setup at most +3.7 ps and hold +0.8 ps, every pin searched; route-17's plan views at SS, xo_req of every partition +10.4 to +12.8 ps; on top-p before its ECO, xo_sum_data[26] of partition 1 +8.7 ps (SS) and +6.8 ps (FF) | `scripts/boundary_timing.sh` at e95f93f, route-17's final views; runs/route-19.rst |
+| throughput, 64x64 tile over 512 samples | at most 20,000 cycles below 8 lanes (10,000 at 8) | 16,523 cycles at LANES=6, on the RTL (bench at 71b770c) and on the top's final netlist (top-p-eco) | bench workload; `scripts/netlist_throughput.sh` on top-p-eco's final netlist |
 | lane count | 6 to 8 | 6 (first synthesis: 57,099 cells at 8, 55,650 at 7, 53,879 at 6) | runs/partition-place-1.rst |
 | partition size | about 25,000 cells | 54,371 cells and 7,945 flops synthesized, 57,773 cells routed | route-17 |
 | top size | about 16,000 cells | 36,469 cells synthesized (d79d6e0, two output registers), 59,209 in top-p-eco's final database | top-e; `scripts/audit_cells.py`, top-p-eco |
@@ -136,8 +139,8 @@ of its inputs' content and reruns only when that key changes.
 - `scripts/boundary_timing.sh` searches the worst hold path through every partition pin in the
   view-based analysis, but flat timing takes about 0.8 s a search on four threads, so with
   `--screen PS` it searches only the pins whose view-based hold slack is below that figure. On
-  top-p-eco every pin was searched at SS, and at FF only the 1,346 pins under 80 ps (on top-p's
-  routed database before the ECO, every pin at both corners).
+  top-p-eco and on top-p's routed database before its ECO every pin was searched at both
+  corners; the plan views were compared with the screen at 150 ps.
 - The top's floorplan leaves each partition's last scan output on a net that carries the name
   of the top's scan_out port, and a netlist written straight from the database joins the two.
   Every netlist writer of the project renames that net first (flow/port_nets.tcl); the
