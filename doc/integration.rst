@@ -20,13 +20,21 @@ the clock pin's slew and the load, without derates. The view has one such arc fo
 timed with the late delays inside, so the level above derates its early arcs by 0.89 in place of
 0.95 (the lowest early over late ratio of the arcs is 0.943 at SS). Each view is checked against
 the top's SDCs when it is written, and the build stops if they derate it by more than 0.95 times
-that ratio. The clock pin's insertion is
-given at a slew of 30 ps. The
-partition's abstract depends only on its floorplan and grid, and is written from its detailed
-routing database, as are the timing views in ``build/flow/wge_partition/plan`` on which the top
-is placed and routed before its ECO. The top's ECO, final database and views read the final
-views of the partition. Figures that rest on the SRAM models are estimates, because those models have
-typical timing only.
+that ratio. The clock pin's insertion is given at a slew of 30 ps. The partition's abstract
+depends only on its floorplan and grid, and is written from its detailed routing database, as
+are the timing views in ``build/flow/wge_partition/plan`` on which the top is placed and routed
+before its ECO. The top's ECO, final database and views read the final views of the partition.
+Figures that rest on the SRAM models are estimates, because those models have typical timing
+only.
+
+On the routed top (run top-p-eco, extracted parasitics) the final views read the worst setup and
+hold path through every partition pin within 5 ps of flat timing at SS and FF, and where the two
+differ by more, the view is the pessimistic one. A view gives an output's slew at the pin only,
+so an output with a weak driver behind a long wire inside reads better in the view when the load
+outside is large: on top-p before its ECO, xo_sum_data[26], driven by an INVx1 through about 30
+um of wire, read 8.7 ps of setup better in the view at SS, with 21 fF on its driver and a hold
+buffer outside. Keep the load at the xo_sum pins small, or time them flat
+(``scripts/boundary_timing.sh``).
 
 Clocks and resets
 -----------------
